@@ -118,12 +118,13 @@ Ports
      - interrupt, active high, level
    * - ``scan_en``, ``test_mode``
      - in
-     -
+     - static
      - scan shift enable and test mode; both low in functional mode
    * - ``scan_in[N-1:0]``, ``scan_out[N-1:0]``
      - in, out
-     -
-     - scan chains, ``N`` = ``TOP_CHAINS`` of ``rpe_pkg``
+     - clk, hclk
+     - scan chains, ``N`` = ``TOP_CHAINS`` of ``rpe_pkg``; chain
+       ``TOP_CLK_CHAINS`` shifts on ``hclk``, all others on ``clk``
 
 Every output comes from a register.
 
@@ -153,6 +154,11 @@ The guard is the T10 CRC16: polynomial 0x8BB7, initial value 0, data taken
 most significant bit first, no reflection and no final inversion. The
 application tag must equal the descriptor's ``app_tag``. The reference tag
 of sector ``s`` must equal the descriptor's ``ref_tag + s`` (modulo 2^32).
+
+The strips of one unit cover one disk address range, so the accumulate
+descriptors of a unit carry the same ``ref_tag`` and ``app_tag``. Each strip is
+checked against its own descriptor's tags. A drain stamps both result strips
+with its own descriptor's tags.
 
 Length rules:
 
@@ -361,6 +367,11 @@ episode returns a status word as well.
    * - 31:17
      - 0
      -
+
+Status words produced in the same cycle by different events (a strip's
+retirement, a drain's completion, an invalid descriptor, an unbound report)
+enter the queue in an order that is not specified. Words of one kind keep the
+order of their events.
 
 Any guard, tag or length error of a strip poisons its unit until the unit
 closes. The poison state is copied into the drain's egress context when the

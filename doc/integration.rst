@@ -1,0 +1,170 @@
+Pacaya-RPE integration notes
+============================
+
+Pacaya-RPE is delivered as one hard block, ``pacaya_rpe``, of about
+2,500 x 1,920 um (first estimate, fixed at RTL freeze). Its streams,
+descriptor port and status port are on the south edge, facing the DMA fabric.
+The AHB-Lite slave and the interrupt are on the west edge, and the scan ports
+are on the north edge. The ports, formats and registers are specified in the
+Pacaya-RPE interface.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - port
+     - requirement
+   * - ``clk``
+     - engine clock, 133 MHz (7.5 ns) in functional mode, 25 MHz in scan
+       shift
+   * - ``hclk``
+     - AHB-Lite clock, 100 MHz (10 ns) in functional mode, 25 MHz in scan
+       shift, asynchronous to ``clk``
+   * - ``rst_n``
+     - active low, asserted asynchronously. Its release needs no alignment,
+       since the block synchronizes it to ``clk``.
+   * - ``hresetn``
+     - active low, released synchronously to ``hclk`` as AMBA requires.
+       The AHB slave has no reset synchronizer.
+
+Either reset may be asserted alone while the other domain runs. The outcome is
+given in the Pacaya-RPE interface, section Resets. An engine reset drops every
+strip and drain in flight without a status word, so the DMA must send again
+each descriptor whose status word has not been received. A transfer may be
+offered in the first cycle after either release.
+
+The block is closed with these delays at its ports, which the chip must
+meet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay
+     - output delay
+     - driver, load
+   * - streams, descriptors, status (``s_axis_*``, ``desc_*``,
+       ``m_axis_*``, ``sts_*``)
+     - 3.4 ns
+     - 3.0 ns
+     - ``sg13g2_buf_4``, 20 fF
+   * - AHB-Lite, ``irq``
+     - 5.5 ns
+     - 5.5 ns
+     - ``sg13g2_buf_4``, 40 fF
+   * - ``scan_in``, ``scan_out`` (shift mode)
+     - 10 ns
+     - 10 ns
+     - ``sg13g2_buf_4``, 20 fF
+
+The clock uncertainties are given in the Pacaya-RPE specification, section
+Clocks.
+
+AHB-Lite slave
+--------------
+
+The slave supports 32-bit accesses (``hsize`` = 2) to the registers of the
+Pacaya-RPE interface, section Registers. Any other size or address ends with a
+two-cycle ERROR response and has no effect. ``hburst`` and ``hprot`` are not
+used, so each transfer of a burst is decoded on its own. The ``hclk``-domain
+registers (``ID``, ``IRQ_STATUS``, ``IRQ_ENABLE``) answer with no wait states.
+Engine-domain registers insert wait states for the handshake across the clock
+domains, and an access to them while the engine is in reset ends with ERROR
+rather than waiting. ``irq`` is an active-high level in the ``hclk`` domain.
+
+DMA rules
+---------
+
+The DMA fabric must keep these rules:
+
+* A strip's descriptor is sent before the strip. The strip's first beat may
+  follow in the cycle after the descriptor's transfer.
+* A strip is exactly 65 beats, starts on a beat boundary, and has
+  ``s_axis_tlast`` on beat 64 only. Other lengths end with a length error and
+  poison the unit.
+* Beats of up to eight strips, one per identifier, may be interleaved beat by
+  beat in any order.
+* The strips of one unit cover one disk address range, so their descriptors
+  carry one reference tag base and one application tag. A drain stamps both
+  result strips with the tags of its own descriptor.
+* For a rebuild, the surviving data strips are sent with the stored P strip
+  when P survives and the stored Q strip when Q survives.
+* A unit's drain descriptor follows all of its accumulate descriptors and may
+  be sent right after them. An accumulate descriptor for the unit sent after
+  the drain descriptor waits and opens the unit afresh.
+* The descriptor port takes at most one descriptor every three cycles, and a
+  waiting descriptor holds the port.
+
+``m_axis_tready`` and ``sts_ready`` may be held low at any time. The status
+queue holds 16 words, and descriptors wait at the port while it has no room.
+
+Scan
+----
+
+The scan ports are ``scan_en``, ``test_mode``, ``scan_in[25:0]`` and
+``scan_out[25:0]``. Chains 0 to 9 belong to the top's logic, nine in the
+engine domain and one in the AHB domain. Chains ``10+4k`` to ``13+4k`` are
+those of slice ``u_slice<k>``. Each chain holds at most 600 flops. In shift mode
+``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz. With
+``test_mode`` high, ``rst_n`` drives the engine reset directly. Both inputs
+must be low in functional mode.
+
+Hand-off views
+--------------
+
+The Makefile builds these views of each level from the routed databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - view
+     - level
+     - file
+   * - GDS
+     - ``pacaya_rpe``
+     - ``build/flow/pacaya_rpe/results/ihp-sg13g2/pacaya_rpe/base/6_final.gds``
+   * - GDS
+     - ``rpe_slice``
+     - ``build/views/rpe_slice.gds``
+   * - LEF
+     - ``rpe_slice``
+     - ``build/views/rpe_slice.lef``
+   * - Liberty
+     - ``rpe_slice``
+     - ``build/views/rpe_slice_slow.lib``, ``build/views/rpe_slice_typ.lib``,
+       ``build/views/rpe_slice_fast.lib``
+   * - LEF
+     - ``pacaya_rpe``
+     -
+   * - Liberty
+     - ``pacaya_rpe``
+     -
+   * - netlist
+     - both
+     -
+   * - SPEF
+     - both
+     -
+   * - SDC
+     - ``pacaya_rpe``
+     - ``constraints/pacaya_rpe.sdc`` (func),
+       ``constraints/pacaya_rpe_shift.sdc`` (shift)
+
+The GDS of both levels is delivered before and after the late change, which is
+described in the Pacaya-RPE specification, section Late change.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at the kit's core voltage.
+The SRAM supplies are joined to it inside the slices. The block's grid uses
+TopMetal1 and TopMetal2, and its horizontal TopMetal2 straps end on the west
+and east edges, where the chip's mesh must connect to them. The static IR drop
+of the block is held to 3% per rail measured from these strap ends, 1.5% in
+the top and 1.5% in the slices. The drop of the chip's mesh up to the strap
+ends is outside this budget. The block uses TopMetal2 for its grid, so no chip
+signals should be routed over it.

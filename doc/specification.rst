@@ -1,0 +1,625 @@
+Pacaya-RPE specification
+========================
+
+Pacaya-RPE computes RAID-6 P and Q parity over T10-protected strips and
+rebuilds up to two lost strips of a stripe unit. It is one block of the
+storage controller, built in IHP SG13G2 with the kit's standard cells and 16
+two-port SRAMs, and runs on a 133 MHz engine clock. The block has two levels:
+the parity slice ``rpe_slice``, hardened once and placed four times, and the
+top ``pacaya_rpe``, which holds the four slices and the rest of the logic.
+What is seen at the ports and registers is given in the Pacaya-RPE
+interface and is not repeated here, including the descriptor format (section
+Descriptor) and the status word (section Status word).
+
+Figures marked as first estimates were derived before the first synthesis.
+The flow replaces them with measured figures as it reaches each stage.
+
+Data flow
+---------
+
+A strip arrives on the 256-bit ingress stream after its descriptor has been
+accepted. The ingress realigner keeps one context per identifier, removes the
+protection tuples and repacks the data so that data beat ``j`` of every strip
+covers bytes ``32j`` to ``32j+31`` of the unit. The guard is checked over the
+repacked data, since the 512 data bytes of a sector are 16 repacked beats.
+
+The write-back sequencer turns each repacked beat into one command to all four
+slices in lockstep. Slice ``k`` owns bytes ``8k`` to ``8k+7`` of the beat. It
+multiplies its bytes by the strip's coefficient in GF(2^8) (polynomial 0x11D,
+generator 2) and read-modify-writes partial P and Q at address
+{unit, beat}.
+
+A drain reads a unit once, address by address. For each address a slice
+computes ``out0 = A0*P ^ B0*Q`` and ``out1 = A1*P ^ B1*Q`` with the
+coefficients that the solver derives from the drain's strip indices. The
+results go through the slice's staging buffer and the gather registers of the
+top to the egress realigner, which inserts the tuples and sends the two result
+strips. The stripe context table holds the state of the four units, and the
+AHB-Lite slave holds the registers.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 47 15
+
+   * - unit
+     - level
+     - contents
+     - planned cells
+   * - ``rpe_slice`` (``u_slice0`` to ``u_slice3``)
+     - slice
+     - pipeline, forwarding, written bitmap, rebuild multiply, staging
+       buffer, four SRAMs
+     - 15,000 each
+   * - ``rpe_ingress``
+     - top
+     - eight strip contexts, tuple removal, repacking, guard and tag checks,
+       ingress skid buffer
+     - 5,500
+   * - ``rpe_egress``
+     - top
+     - two result contexts, tuple insertion, guard generation, egress skid
+       buffer
+     - 3,500
+   * - ``rpe_sequencer``
+     - top
+     - slot arbitration, credits, command fan-out, gather registers
+     - 3,000
+   * - ``rpe_context_table``, ``rpe_solver``, ``rpe_desc_port``,
+       ``rpe_status_queue``
+     - top
+     - unit states, drain coefficients, descriptor checks, status queue
+     - 2,500
+   * - ``rpe_ahb_regs``
+     - top
+     - AHB-Lite slave, registers, clock-domain crossings
+     - 2,500
+
+The top's logic is planned at 17,000 cells and the block at about 77,000
+placed cells. SRAMs, clock gates and synchronizers are instantiated only
+through the wrappers ``rpe_sram_2p``, ``rpe_clock_gate``, ``rpe_sync`` and
+``rpe_reset_sync``. Every output of the top and of the slice comes from a
+register, and no input reaches an output without passing a register. The
+top's valid/ready ports have a two-entry skid buffer at the boundary, except
+the descriptor port (see `Descriptors and units`_).
+
+Parity slice
+------------
+
+Memories
+~~~~~~~~
+
+Each slice contains four RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs of
+702.83 x 136.97 um. All four are addressed by {unit[1:0], beat[5:0]}, so
+each holds one 32-bit word for each beat of the four units. Port A reads and
+port B writes. Across the four slices a unit holds 2 KiB of P and 2 KiB of Q.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - contents
+   * - ``u_sram_p_lo``
+     - P bits 31:0
+   * - ``u_sram_p_hi``
+     - P bits 63:32
+   * - ``u_sram_q_lo``
+     - Q bits 31:0
+   * - ``u_sram_q_hi``
+     - Q bits 63:32
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - C0
+     - command registers at the slice pins
+   * - C1
+     - SRAM read on port A, written bitmap lookup and update, coefficient
+       multiply of the data bytes
+   * - C2
+     - read data captured in flops at the SRAM pins, with no logic in front
+   * - C3
+     - forwarding select, merge and SRAM write on port B, and for a drain
+       the rebuild multiply into the C3 output register
+   * - C4
+     - staging buffer write (drains only)
+
+The SRAM's clock-to-output is 5.15 to 5.4 ns at the slow corner, so only wire
+may sit between ``A_DOUT`` and its capture flop. The SRAM inputs need about
+1.0 to 1.2 ns of hold at the slow corner and 0.4 ns at the fast corner, which
+two delay cells on each input provide.
+
+An accumulate merges ``P ^= d`` when its merge select includes P and
+``Q ^= c*d`` when it includes Q. A data strip selects both with
+``c = g^index``. A stored P strip selects P only, and a stored Q strip selects
+Q only with ``c = 1``.
+
+Forwarding
+~~~~~~~~~~
+
+Two accumulates of one word can come in consecutive cycles, and they must
+merge at full rate. A command that reads its word in C1 can meet an older
+command to the same word at two distances. When the older command is one cycle
+ahead, it is in C2 and has not written yet. When it is two cycles ahead, it is
+in C3 and writes in the same cycle as the read, and the SRAM then returns the
+old word. In both
+cases the younger command takes the older one's merged result in C3 instead of
+the SRAM data. The merge loop (forward register, select, XOR, forward
+register) completes in one cycle. Drain reads take forwarded values in the
+same way, so a drain can start while the last writes of its unit are still in
+the pipeline.
+
+Written bitmap
+~~~~~~~~~~~~~~
+
+A bitmap of 4 x 64 bits, one bit per word, replaces clearing the SRAMs. It is
+looked up and updated in C1, so the next command sees the update at once. The
+first accumulate of a word after its unit opened finds the bit clear, takes
+zero as the old value of both P and Q, and writes both, with zero in the word
+that its merge select leaves out. Later accumulates write only the selected
+words. A drain read clears the bit and carries ``res_err`` when the bit was
+clear, so a drained unit is empty again.
+
+Writing both words on the first accumulate matters for rebuilds that send a
+stored P or stored Q strip first. Otherwise the other parity of the stripe
+that last used the slot would stay in the SRAM and enter the result.
+
+Rebuild multiply
+~~~~~~~~~~~~~~~~
+
+A drain command carries its drain type (P/Q, rebuild or verify) and the
+coefficients {B1, A1, B0, A0}. In C3 each byte lane computes out0 and out1
+with four general GF(2^8) multipliers, 32 in the slice. The multipliers and
+their output register sit in the logic column. P/Q and verify drains use
+identity coefficients.
+
+Staging buffer
+~~~~~~~~~~~~~~
+
+The staging buffer has ``OUT_DEPTH`` entries, set in ``rpe_pkg`` (8, legal
+range 4 to 12). An entry holds out0, out1 and ``res_err`` of one read, and
+each entry's registers are clocked through an ``rpe_clock_gate`` enabled by
+the entry's write. The head of the buffer is the result register that drives
+``res_valid``, ``res_data`` and ``res_err``. It presents out0 and then out1 as
+two beats with the same ``res_err``. The sequencer holds one credit per entry
+and issues a drain read only with a credit, which returns when both beats of
+an entry have been popped. The buffer therefore cannot overflow, and the
+command port has no back-pressure.
+
+The slice is laid out at one depth, chosen at the first synthesis, and its
+scan chains and outline are sized for that depth.
+
+Descriptors and units
+---------------------
+
+The descriptor port has no skid buffer. ``rpe_desc_port`` samples an offered
+descriptor, checks it in the next cycle, and raises ``desc_ready`` for one
+cycle only when the descriptor can be bound at once. A descriptor that is
+taken is therefore always bound, and its strip's first beat finds its context.
+The conditions for waiting are listed in the Pacaya-RPE interface, section
+Descriptor acceptance. The solver derives A0, B0, A1 and B1 from the sampled
+descriptor during the check cycles, and they are kept with the pending drain.
+
+The context table holds, for each unit, its state (idle, open, drain pending,
+draining), the count of bound strips whose last command has not left the
+sequencer, the pending drain and the poison bit. A unit opens with its first
+accumulate descriptor, and a guard, tag or length error of any of its strips
+sets its poison bit. A drain descriptor goes at once into its unit's
+pending-drain slot, so it does not hold up the port. The drain starts in the
+cycle after the unit's last accumulate command has left the sequencer, when no
+other drain is active, in the order of acceptance. From the acceptance of the
+drain descriptor until the drain's last read has issued, an accumulate
+descriptor for the unit waits at the port, because it would otherwise join the
+stripe that is being drained.
+
+The unit closes when the drain's last read issues. Its poison bit is copied
+into the drain's egress context at that moment, so a descriptor that reopens
+the unit cannot clear the poison before the remaining guards and the status
+word have been written. Each accepted descriptor reserves an entry of the
+status queue, so strip and drain completions do not wait for room.
+
+Throughput
+----------
+
+An 8+2 generate unit brings eight strips of 65 beats, which are 520 ingress
+beats and 512 accumulate commands. Its drain needs 64 read slots and sends 130
+egress beats. Ingest and drain share the sequencer's slots. A drain read has
+priority and comes at most every second cycle, because each read yields two
+egress beats, so a drain lasts at least 127 cycles.
+
+Each strip leaves one sequencer slot idle at its input beat 16, where the
+first tuple is removed and no repacked beat is complete. A drain read that
+falls in an idle slot costs nothing, and any other drain read holds the
+ingress for one cycle. With strips sent one after another the idle slots are
+65 cycles apart, so at most two of them fall inside a drain. A sustained unit
+therefore costs 520 + 62 = 582 cycles, 18 below the 600 allowed. A read that
+misses an idle slot adds one cycle, so the cost is at most 584 cycles.
+
+The bound covers 8+2 generate units and 8+2 rebuilds, which bring eight
+strips. A verify unit brings ten strips (650 ingress beats, at least 712
+cycles) and is reported on its own.
+
+The staging depth changes when drain reads issue but not how many slots they
+take, so the throughput is the same at 4 and at 12 entries. The descriptor
+port takes at most one descriptor every three cycles, so the nine descriptors
+of a unit use 27 cycles of the port and it stays ahead of the strips.
+
+The workload run of the testbench reports the mean cycles per 8+2 generate
+unit over at least eight consecutive units, drains included, as
+``FIGURE unit_cycles``. The throughput script ``tests/throughput.py`` repeats
+the run at depths 4, 8 and 12.
+
+Drain latency
+-------------
+
+A drain is uncontended when every accumulate command of its unit has left the
+sequencer before its acceptance, the egress is ready, and no other drain is
+active. Its first result beat then leaves at edge 10, two cycles inside the
+limit of 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - step
+   * - 0
+     - drain descriptor accepted
+   * - 1
+     - context lookup, solver result taken from the pending drain
+   * - 2
+     - first drain command leaves the sequencer
+   * - 3
+     - slice command registers (C0)
+   * - 4
+     - SRAM read (C1)
+   * - 5
+     - read data captured (C2)
+   * - 6
+     - rebuild multiply (C3)
+   * - 7
+     - staging buffer (C4)
+   * - 8
+     - gather registers of the top
+   * - 9
+     - egress realigner
+   * - 10
+     - first result beat on ``m_axis_*``
+
+The workload run reports the worst uncontended drain as
+``FIGURE drain_latency``.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - scan shift period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk``
+     - 7.5 ns
+     - 40 ns
+     - 225 ps
+     - 50 ps
+   * - ``hclk``
+     - 10 ns
+     - 40 ns
+     - 300 ps
+     - 50 ps
+
+The two clocks are asynchronous. The AHB-Lite slave and the registers
+``ID``, ``IRQ_STATUS`` and ``IRQ_ENABLE`` run on ``hclk``. The counters and
+``UNIT_STATE`` are in the engine domain and are reached through one request
+and acknowledge handshake across the clock domains. Each engine event sets
+a pending bit in the engine domain, which is sent as a toggle only after the
+previous toggle of that event has come back as its acknowledge. Events of one
+kind that come faster than the crossing merge into one interrupt status bit,
+and none is lost.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - mode
+     - ``scan_en``, ``test_mode``
+     - operation
+   * - ``func``
+     - 0, 0
+     - both clocks at their functional periods
+   * - ``shift``
+     - 1, 1
+     - both clocks at 40 ns, clock gates open through their scan enable, and
+       the engine reset synchronizer bypassed so that ``rst_n`` drives the
+       engine reset directly
+
+Resets
+~~~~~~
+
+Each domain has its own reset. ``rst_n`` is asserted asynchronously and
+released through ``rpe_reset_sync`` (two stages) in the engine domain.
+``hresetn`` is released synchronously to ``hclk`` by the system, as AMBA
+requires, so the AHB slave has no reset synchronizer and takes a transfer in
+the first cycle after the release. No port accepts a transfer while the logic
+behind it is in reset.
+
+A reset of the engine domain alone clears all engine state: strip and unit
+contexts, written bitmaps, pipelines, staging buffers, queues and counters.
+The SRAM contents are kept, but the cleared bitmaps mark all words unwritten.
+The AHB slave keeps running, its registers keep their values, and an access to
+an engine-domain register, including one already waiting, ends with an ERROR
+response until the engine is out of reset.
+
+A reset of the AHB domain alone clears the AHB slave, ``IRQ_STATUS`` and
+``IRQ_ENABLE``. Engine traffic continues. Engine events that arrive meanwhile
+stay pending and are sent once the crossing is out of reset.
+
+The crossing logic is cleared on both sides when either domain is reset. Each
+domain has a reset indicator, a register that its reset sets and that stays
+set for a few cycles of its clock after the release, so that a short reset is
+still seen by the other clock. The indicator is synchronized into the other
+domain with ``rpe_sync``, so its assertion and its release are both
+synchronous there, and it is applied as a synchronous clear to that domain's
+side of the crossings. The resetting domain's side is cleared by its local
+reset. No flop of a running domain is cleared asynchronously. The data
+synchronizers of the crossings have one stage more than the indicator's
+synchronizer, so the clear reaches the receiving side before any change that
+the reset has made on the sending side. Edge detectors take their
+synchronizer's output as their reset value. A reset of one domain
+alone therefore creates no event, repeated write or lost acknowledge on the
+other side, and a register write interrupted by either reset is applied whole
+or not at all.
+
+Scan
+----
+
+The design has full scan with ``scan_en`` and ``test_mode``. Chains are built
+per clock domain, hold at most 600 flops, and never end on the first stage of
+a synchronizer. They are stitched after placement, so the RTL ties
+``scan_out`` low. The chain counts are set in ``rpe_pkg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - value
+     - chains
+   * - ``SLICE_CHAINS``
+     - 4
+     - of each slice, engine domain
+   * - ``TOP_CLK_CHAINS``
+     - 9
+     - of the top's logic, engine domain
+   * - ``TOP_HCLK_CHAINS``
+     - 1
+     - of the top's logic, AHB domain
+   * - ``TOP_CHAINS``
+     - 26
+     - at the top's scan ports, the slices' included
+
+At eight staging entries a slice is estimated at about 1,950 to 2,250 flops
+(first estimate), which four chains of 600 hold. Each entry adds 129 flops, so
+a depth of 12 would need a fifth chain. The top's logic has about 5,000 scan
+flops (first estimate) for 6,000 places in its ten chains.
+
+Floorplan
+---------
+
+Die
+~~~
+
+The die is a rectangle about 1.3 times wider than tall, first estimated at
+2,500 x 1,920 um and fixed at RTL freeze. The slices stand in two columns of
+two. The west column holds ``u_slice0`` (south) and ``u_slice1`` (north) in
+orientation R0, and the east column holds ``u_slice2`` and ``u_slice3`` in MY,
+so the pins of all four slices face the spine between the columns. The top's
+logic fills the spine and a band along the south edge, where the streams, the
+descriptor port and the status port leave the block.
+
+::
+
+   +---------------------------------------------------------------+
+   | u_slice1 (R0)             |       |             u_slice3 (MY) |
+   | SRAM column | logic  pins | spine | pins  logic | SRAM column |
+   |------ channel <= 40 um    |       |    channel <= 40 um ------|
+   | u_slice0 (R0)             |       |             u_slice2 (MY) |
+   | SRAM column | logic  pins |       | pins  logic | SRAM column |
+   +---------------------------------------------------------------+
+   | AHB slave, crossings  |  realigners, queues        south band |
+   +---------------------------------------------------------------+
+     west: AHB-Lite, irq    south: streams, descriptors, status
+     north: scan ports at the spine
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - dimension
+     - size (um)
+     - made of
+   * - width
+     - 2,500
+     - two slice columns (2 x 1,080), the spine (about 300), about 20 at the
+       west and east edges
+   * - height
+     - 1,920
+     - two slices (2 x 870), the channel between them (about 35, at most 40),
+       the south band (about 145)
+   * - spine
+     - 300 x 1,775
+     - about 532,000 um2 of rows
+   * - south band
+     - 2,460 x 145
+     - about 357,000 um2 of rows
+
+The top's area is estimated from its flop count rather than its cell count,
+because most of its cells are the wide registers of the stream skid buffers,
+the eight ingress contexts and the egress residue. About 5,000 scan flops at
+63.5 um2 (``sg13g2_sdfrbpq_1``) take 317,500 um2, which is 36% of the 889,000
+um2 of rows in the spine and band and leaves the rest for the combinational
+logic and the buffers of the wires across the spine. All these figures are
+first estimates.
+
+Slice
+~~~~~
+
+The slice master is first estimated at 1,080 x 870 um. Its four SRAMs stand
+in a column on the side away from its pins. From bottom to top the column is
+P_lo (MX, pins up), band A, Q_lo (R0, pins down), P_hi (MX, pins up), band B
+and Q_hi (R0, pins down). P and Q of the same byte lanes face each other across
+a band, bit ``i`` above bit ``i``, and each lane's capture flops, forwarding,
+merge and hold delay cells sit in the band under its SRAM pins. A band is
+about 100 um tall between the SRAM edges, and the SRAM halo is at most 10 um.
+The logic column on the pin side holds the command registers, the control, the
+rebuild multiply and the staging buffer, with free rows kept near the C3 logic
+for the late change. All signal pins are on that edge, on Metal3 and Metal5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - item
+     - size
+     - made of
+   * - SRAM column width
+     - 722.8 um
+     - 702.83 um SRAM and two 10 um halos
+   * - logic column width
+     - 357 um
+     - 1,080 um less the SRAM column
+   * - SRAM column height
+     - 787.9 um
+     - four SRAMs (4 x 136.97 um), two bands (2 x 100 um), four halos at the
+       column ends and between Q_lo and P_hi (4 x 10 um)
+   * - rows above and below the column
+     - 82 um
+     - 870 um less the column height
+   * - core less SRAMs and halos
+     - 485,700 um2
+     - 939,600 um2 less 4 x 722.8 x 157.0 um2
+   * - standard-cell area at 56%
+     - 272,000 um2
+     - about 18 um2 for each of the 15,000 planned cells
+
+Slice utilization is the standard-cell area of the scan-replaced netlist over
+the core less the SRAMs and their halos, and it is 56% at the floorplan. The
+outline is set from the first synthesis by this rule and fixed at RTL freeze.
+The floorplan check script ``scripts/checks/floorplan_check.py`` measures the
+utilization, halos, pin edges, macro orientations, channel widths, chains and
+routing layers of the placed design.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice's port budgets are derived from the top's floorplan. The command
+registers and the gather registers of the top sit in the spine, and the slice
+pins face it. A path from a top register to a slice pin has about 0.5 ns of
+clock-to-output and up to about 1,000 um of buffered wire across the spine at
+about 0.12 ns per 100 um at the slow corner, 1.7 ns in all. The input budget of
+4.5 ns leaves 2.8 ns over this for the skew between the two levels' clock
+trees and for detours. A result path has the same 1.2 ns of wire before the
+gather register, and the output budget of 4.0 ns leaves 2.8 ns less that
+register's setup. The top drives ``res_ready`` from its own registers, so it
+has the budget of the command inputs. The minimum of 0 makes the slice meet
+hold at its ports without help from the wire. Because the pins face the spine
+in both orientations, the budgets hold for all four placements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 8 14 14 18
+
+   * - ports
+     - dir
+     - max (ns)
+     - min (ns)
+     - left in the slice (ns)
+   * - ``cmd_valid``, ``cmd_drain``, ``cmd_unit[1:0]``, ``cmd_beat[5:0]``,
+       ``cmd_mode[1:0]``, ``cmd_coef[7:0]``, ``cmd_data[63:0]``
+     - in
+     - 4.5
+     - 0
+     - 2.775
+   * - ``res_ready``
+     - in
+     - 4.5
+     - 0
+     - 2.775
+   * - ``res_valid``, ``res_data[63:0]``, ``res_err``
+     - out
+     - 4.0
+     - 0
+     - 3.275
+
+The time left in the slice is the clock period less the budget and the setup
+uncertainty. These values are first estimates until the placed top gives its
+path delays. Flat timing across both levels with extracted parasitics checks
+the actual paths.
+
+Power grid and IR drop
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 40 24
+
+   * - level
+     - signal layers
+     - grid
+     - IR drop share
+   * - ``rpe_slice``
+     - Metal1 to Metal5
+     - Metal1 rails, Metal5 straps crossing the SRAMs' Metal4 supply pins
+       (``VDD!``, ``VDDARRAY!``, ``VSS!``), and TopMetal1 straps as the
+       slice's supply pins
+     - 1.5%
+   * - ``pacaya_rpe``
+     - Metal1 to TopMetal1
+     - Metal1 rails, TopMetal1 and TopMetal2 straps, with the TopMetal2
+       straps connected to the slices' TopMetal1 supply pins
+     - 1.5%
+
+The static IR drop of each rail is limited to 3%. The drops of the two levels
+add, so each level has half. The top's analysis feeds the grid where the
+chip's mesh meets it, at the ends of the horizontal TopMetal2 straps on the
+west and east edges, not over each strap. The DC current of each grid
+segment is held to the DCCURRENTDENSITY limits of the technology LEF.
+
+Late change
+-----------
+
+After sign-off, a verify drain must flag any nonzero partial-parity byte on
+the slice's ``res_err`` while still sending its beats. On a verify drain the
+stored P and Q have been accumulated like data, so a consistent stripe leaves
+both words zero. The verify type already reaches the slice with each drain
+command, and ``res_err`` already travels with each result beat into the
+status word of its drain.
+
+The change adds a nonzero detector over the eight P bytes and eight Q bytes
+of the word where they enter the rebuild multiply in C3, after the forwarding
+select. Its output is gated by the verify type and joins ``res_err`` in the C3
+output register. It is about 60 gates and a few pipeline flops, well below the
+limit of 2% of the slice's cells (about 300 of 15,000). It is made as a script
+on the signed-off, routed slice database, with the new cells in free sites of
+the rows kept near C3, and the outline and pins unchanged. The frozen RTL and
+flow scripts stay as they are, so the database before the change can still be
+rebuilt, and the RTL change is kept as a patch that is applied to a copy. The
+top is then closed flat again with the changed slice. After the change,
+``res_err`` of a verify drain also reports a nonzero word, in the status word
+and in ``RESULT_ERRORS``.

@@ -34,7 +34,9 @@ module rpe_sram_2p (
     .B_ADDR(wr_addr),
     .B_DIN(wr_data),
     .B_DLY(1'b1),
+    // verilator lint_off PINCONNECTEMPTY
     .B_DOUT(),
+    // verilator lint_on PINCONNECTEMPTY
     .B_BM(32'hffff_ffff),
     .B_BIST_CLK(1'b0),
     .B_BIST_EN(1'b0),

@@ -468,6 +468,11 @@ engine-domain register while the engine is in reset ends with ERROR.
      - 0
      - drains completed
 
+A write to ``ID`` or ``UNIT_STATE`` completes with OKAY and has no effect. A
+``UNIT_STATE`` access still crosses into the engine domain, so it inserts
+wait states and ends with ERROR during an engine reset. Unused ``hwdata`` bits
+are ignored and unused ``hrdata`` bits read as zero.
+
 The counters are 16 bits wide in bits 15:0, read bits 31:16 as zero and stop
 at 0xFFFF. Event bits of ``IRQ_STATUS`` and ``IRQ_ENABLE``: 0 guard error,
 1 application tag error, 2 reference tag error, 3 length error, 4 unbound
@@ -511,6 +516,15 @@ side's clock and applied as a synchronous clear, so it never creates an
 event, a repeated write or a lost acknowledge on the other side. A register
 write that is interrupted by either reset is either applied whole or not at
 all.
+
+Each domain holds its crossing reset for 12 of its own cycles after its reset
+is released, so the other side sees it. An engine-domain access therefore
+ends with ERROR until about 12 ``clk`` plus 3 ``hclk`` cycles (about 130 ns)
+after the synchronized release of ``rst_n``. An engine-domain access in the
+first cycle after ``hresetn`` rises is taken and waits up to about 13 ``hclk``
+cycles before it is sent across. An engine event that was not yet
+acknowledged when ``hresetn`` was asserted is sent again after the reset, so
+it can set its ``IRQ_STATUS`` bit after the reset.
 
 Requests that meet
 ------------------

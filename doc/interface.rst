@@ -174,8 +174,8 @@ Length rules:
 
 ``s_axis_tready`` is low while the engine is in reset, for the cycles in
 which the write-back sequencer gives a slot to a drain read and the
-two-entry input buffer is full, and while the status queue has no room for an
-unbound report.
+two-entry input buffer is full, and once an unbound report waits for room in
+the status queue and the input buffer behind it has filled.
 
 Descriptor
 ----------
@@ -519,8 +519,9 @@ all.
 
 Each domain holds its crossing reset for 12 of its own cycles after its reset
 is released, so the other side sees it. An engine-domain access therefore
-ends with ERROR until about 12 ``clk`` plus 3 ``hclk`` cycles (about 130 ns)
-after the synchronized release of ``rst_n``. An engine-domain access in the
+ends with ERROR until up to 25 ``hclk`` cycles (250 ns) after the
+synchronized release of ``rst_n``, and software polls a counter register until
+it completes with OKAY. An engine-domain access in the
 first cycle after ``hresetn`` rises is taken and waits up to about 13 ``hclk``
 cycles before it is sent across. An engine event that was not yet
 acknowledged when ``hresetn`` was asserted is sent again after the reset, so

@@ -1,0 +1,62 @@
+{
+  "top": "rpe_slice",
+  "files": [
+    "rtl/rpe_pkg.sv",
+    "rtl/rpe_clock_gate.sv",
+    "rtl/rpe_sram_2p.sv",
+    "rtl/rpe_gf_mul.sv",
+    "rtl/rpe_slice_staging.sv",
+    "rtl/rpe_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "pacaya_rpe_tb",
+    "files": [
+      "rtl/rpe_sync.sv",
+      "rtl/rpe_reset_sync.sv",
+      "rtl/rpe_skid.sv",
+      "rtl/rpe_crc16.sv",
+      "rtl/rpe_ingress.sv",
+      "rtl/rpe_egress.sv",
+      "rtl/rpe_solver.sv",
+      "rtl/rpe_desc_port.sv",
+      "rtl/rpe_context_table.sv",
+      "rtl/rpe_status_queue.sv",
+      "rtl/rpe_sequencer.sv",
+      "rtl/rpe_cdc_edge.sv",
+      "rtl/rpe_cdc_reset.sv",
+      "rtl/rpe_ahb_engine.sv",
+      "rtl/rpe_ahb_regs.sv",
+      "rtl/pacaya_rpe.sv",
+      "tb/pacaya_rpe_tb.sv"
+    ],
+    "inc": ["tb"],
+    "data": ["tests/cases/drains.hex"],
+    "instance": "dut.u_slice0",
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=interleave",
+      "+test=rebuild",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=malformed",
+      "+test=engine_reset",
+      "+test=ahb_reset",
+      "+test=registers",
+      "+test=hazards"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/raid6.py",
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/rpe_slice/config.mk", "sdc": ["constraints/rpe_slice.sdc"]},
+  "goal": {"figure": "bench_unit_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,25 @@
+include = "signoff/rpe_slice.limits.toml"
+design = "designs/rpe_slice.json"
+patience = 2
+
+[files]
+synth = "build/flow/rpe_slice/results/ihp-sg13g2/rpe_slice/base/1_2_yosys.v"
+odb = "build/flow/rpe_slice/results/ihp-sg13g2/rpe_slice/base/6_final.odb"
+gds = "build/flow/rpe_slice/results/ihp-sg13g2/rpe_slice/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rpe_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rpe_slice_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"

@@ -1,0 +1,2 @@
+# cells added by placement and repair join the supply nets
+global_connect

@@ -1,0 +1,25 @@
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_ODB)
+
+# the model would count a driving cell on the clock port into every arc
+set sdc [open $::env(VIEW_SDC)]
+set constraints [lsearch -all -inline -not -regexp [split [read $sdc] "\n"] {^\s*set_driving_cell}]
+close $sdc
+set out [file tempfile copy view.sdc]
+puts $out [join $constraints "\n"]
+close $out
+read_sdc $copy
+file delete $copy
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+file mkdir $::env(VIEW_DIR)
+set design [[ord::get_db_block] getName]
+write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $::env(VIEW_DIR)/${design}_$::env(VIEW_CORNER).lib
+if {[info exists ::env(VIEW_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
+}

@@ -1,0 +1,68 @@
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = pacaya_rpe
+export DESIGN_NICKNAME = pacaya_rpe
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+TOP_FLOW_DIR = $(PROJECT_DIR)/flow/pacaya_rpe
+COMMON_FLOW_DIR = $(PROJECT_DIR)/flow/common
+
+export NUM_CORES ?= 8
+
+# slice views from its own flow
+SLICE_VIEWS ?= $(PROJECT_DIR)/build/views
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/rpe_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/rpe_slice_typ.lib
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SLICE_VIEWS)/rpe_slice_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SLICE_VIEWS)/rpe_slice_fast.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
+export LIB_FILES = $(TYP_LIB_FILES)
+
+# constraints
+# shift paths need hold repair too, so the flow's copy of the SDC leaves scan_en and test_mode free
+export SDC_FILE = $(WORK_HOME)/pacaya_rpe_flow.sdc
+$(SDC_FILE): $(PROJECT_DIR)/constraints/pacaya_rpe.sdc
+	mkdir -p $(dir $@)
+	sed '/^set_case_analysis/d' $< > $@
+
+# synthesis
+# the slice is a black box here, and its own modules stay out
+SLICE_ONLY = rpe_pkg rpe_slice rpe_slice_staging rpe_sram_2p
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/rpe_pkg.sv \
+  $(filter-out $(foreach module,$(SLICE_ONLY),%/$(module).sv),$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = rpe_slice
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+
+# floorplan
+# the top's scan-replaced cells take 673,100 um2 (6,283 flops and 5,614 ties among them), which need
+# 1,086,000 um2 of rows at 62%. the slices (1,115.04 x 892.08 um) stand flush with the core's north,
+# west and east edges, 20 um apart, inside 10 um edges. a 188 um south band and a 368 um spine give
+# those rows at a width of 1.3 times the height: 2,617.92 x 2,014.74 um on the site and row grid.
+export DIE_AREA = 0 0 2617.92 2014.74
+export CORE_AREA = 10.08 11.34 2607.84 2003.4
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(COMMON_FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(COMMON_FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export SLICE_CHANNEL = 20
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.65
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+TOP_CLK_CHAINS := $(shell sed -n 's/.*TOP_CLK_CHAINS = \([0-9]*\);/\1/p' $(PROJECT_DIR)/rtl/rpe_pkg.sv)
+TOP_HCLK_CHAINS := $(shell sed -n 's/.*TOP_HCLK_CHAINS = \([0-9]*\);/\1/p' $(PROJECT_DIR)/rtl/rpe_pkg.sv)
+export SCAN_CHAINS = clk $(TOP_CLK_CHAINS) hclk $(TOP_HCLK_CHAINS)
+export SCAN_MAX_LENGTH = 600
+export IO_PLACER_H = Metal3 Metal5
+export IO_PLACER_V = Metal2 Metal4
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/supplies.tcl

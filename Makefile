@@ -40,7 +40,7 @@ top-synth: ci-place
 
 early: ci-place top-synth
 	signoff run signoff/rpe_slice.toml --early $(CI_WORK)/results/ihp-sg13g2/rpe_slice/base/3_place.odb --out build/signoff/early_rpe_slice -j $(THREADS)
-	signoff run signoff/pacaya_rpe.toml --early $(TOP_SYNTH_WORK)/results/ihp-sg13g2/pacaya_rpe/base/1_synth.v --out build/signoff/early_pacaya_rpe -j $(THREADS)
+	signoff run signoff/pacaya_rpe.toml --early $(TOP_SYNTH_WORK)/results/ihp-sg13g2/pacaya_rpe/base/1_2_yosys.v --out build/signoff/early_pacaya_rpe -j $(THREADS)
 
 slice-place:
 	$(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) place

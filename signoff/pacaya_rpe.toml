@@ -29,3 +29,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
+
+# budgets the specification leaves to the implementation: the functional ports in shift mode keep
+# their functional budgets, and the scan ports in functional mode take the streams' budgets
+[[timing.port]]
+name = ["s_axis_*", "desc_*", "m_axis_*", "sts_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hburst*", "hprot*", "hwdata*", "hready", "hrdata*", "hreadyout", "hresp", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+load_ff = 40
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["clk", "hclk", "rst_n", "scan_en", "test_mode"]
+driver = "sg13g2_buf_4"

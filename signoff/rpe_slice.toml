@@ -23,3 +23,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
+
+# port budgets of the slice, derived from the top's floorplan (specification, section Slice port budgets)
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 15.0]
+output_ns = [0.0, 15.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["clk", "rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*", "cmd_*", "res_ready", "res_valid", "res_data*", "res_err"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20

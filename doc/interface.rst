@@ -518,12 +518,15 @@ write that is interrupted by either reset is either applied whole or not at
 all.
 
 Each domain holds its crossing reset for 12 of its own cycles after its reset
-is released, so the other side sees it. An engine-domain access therefore
+is released, so the other side sees it. An engine-domain access whose address
+phase is sampled less than 12 ``clk`` cycles (90 ns) after the synchronized
+release of ``rst_n`` therefore still ends with ERROR. An engine-domain access therefore
 ends with ERROR until up to 25 ``hclk`` cycles (250 ns) after the
 synchronized release of ``rst_n``, and software polls a counter register until
 it completes with OKAY. An engine-domain access in the
-first cycle after ``hresetn`` rises is taken and waits up to about 13 ``hclk``
-cycles before it is sent across. An engine event that was not yet
+first cycle after ``hresetn`` rises is taken and waits out the 12 ``hclk``
+cycles of the crossing reset before it is sent across, so it has 12 or 13 more
+wait states than the same access at another time. An engine event that was not yet
 acknowledged when ``hresetn`` was asserted is sent again after the reset, so
 it can set its ``IRQ_STATUS`` bit after the reset.
 

@@ -16,6 +16,8 @@ module pacaya_rpe_tb;
   real clk_period = period_from_plusargs();
   real drive_delay = clk_period / 4.0;
 
+  real hclk_period = 10.0;
+
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic rst_n = 1'b0;
@@ -33,7 +35,7 @@ module pacaya_rpe_tb;
   initial begin
     #1.3;
     forever begin
-      #5.0;
+      #(hclk_period / 2.0);
       hclk = !hclk;
     end
   end

@@ -181,6 +181,7 @@ int desc_current = -1;
 int desc_idle_percent = 0;
 int drain_order [$];
 int egress_ready_percent = 100;
+int egress_ready_period = 0;
 bit egress_hold = 1'b0;
 
 localparam int AFTER_NOTHING = 0;
@@ -238,7 +239,8 @@ function automatic void on_accept(int n);
     activate(n);
   end else begin
     uncontended[n] = unit_open_strips[unit] == 0 && cycle - unit_last_beat[unit] >= 16
-                     && drain_order.size() == 0 && egress_ready_percent >= 100 && !egress_hold;
+                     && drain_order.size() == 0 && egress_ready_percent >= 100 && egress_ready_period == 0
+                     && !egress_hold;
     start_drain(n);
     check_expectation(n);
     word[STS_POISON] = expect_poison[n];
@@ -397,7 +399,11 @@ initial begin : egress_monitor
       drain_order.delete();
       egress_beat = 0;
     end
-    m_axis_tready = !egress_hold && random_percent(egress_ready_percent);
+    if (egress_ready_period > 0) begin
+      m_axis_tready = !egress_hold && cycle % egress_ready_period == 0;
+    end else begin
+      m_axis_tready = !egress_hold && random_percent(egress_ready_percent);
+    end
   end
 end
 
@@ -522,6 +528,7 @@ bit ahb_request_aligned;
 logic [31:0] ahb_read_data;
 bit ahb_error;
 int ahb_address_waits;
+int ahb_data_waits;
 
 initial begin : ahb_master
   int waits;
@@ -559,6 +566,7 @@ initial begin : ahb_master
     end
     ahb_read_data = hrdata;
     ahb_error = hresp;
+    ahb_data_waits = waits - ahb_address_waits;
 
     // the master abandons a transfer that hresetn interrupts
     if (!hresetn) begin

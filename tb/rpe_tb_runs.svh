@@ -67,8 +67,8 @@ task automatic check_irq(input bit expected, input string what);
   end
 endtask
 
-// engine registers answer ERROR until the crossing has left its reset, for a time the interface
-// does not bound, so the bench polls and reports it
+// engine registers answer ERROR until the crossing has left its reset, so the bench polls and
+// reports the time
 task automatic wait_engine_registers(input real since, input string what);
   logic [31:0] data;
   bit error;
@@ -461,6 +461,15 @@ task automatic run_malformed();
   wait_until_idle();
   egress_ready_percent = 100;
 
+  // an empty drain queued behind a full one, with the egress ready in one cycle of four, still
+  // reports res_err
+  egress_ready_period = 4;
+  offer(stimulus::new_strip(take_ident(), 2'd0, OP_ACC_DATA, 5'd23, app_tag, ref_tag));
+  offer(stimulus::new_drain(take_ident(), 2'd0, OP_DRAIN_PQ, 5'd0, 5'd0, app_tag, ref_tag));
+  offer(stimulus::new_drain(take_ident(), 2'd1, OP_DRAIN_PQ, 5'd0, 5'd0, app_tag, ref_tag));
+  wait_until_idle();
+  egress_ready_period = 0;
+
   // beat 64 without tlast, and one more beat with that identifier
   n = stimulus::new_strip(take_ident(), 2'd0, OP_ACC_DATA, 5'd6, app_tag, ref_tag);
   drop_tlast(n, 1);
@@ -496,7 +505,8 @@ task automatic run_malformed();
   offer(stimulus::new_drain(3'd3, 2'd2, OP_DRAIN_PQ, 5'd0, 5'd0, app_tag, ref_tag));
   wait_until_idle();
 
-  // every identifier bound and retired, then one beat on each
+  // every identifier bound and retired, then one beat on each, those of identifiers 1 to 7 while a
+  // new strip of identifier 0 is bound
   for (int k = 0; k < 8; k++) begin
     offer(stimulus::new_strip(3'(k), 2'(k % 4), OP_ACC_DATA, 5'(k), app_tag, ref_tag));
   end
@@ -504,11 +514,21 @@ task automatic run_malformed();
     offer(stimulus::new_drain(3'(k), 2'(k), OP_DRAIN_PQ, 5'd0, 5'd0, app_tag, ref_tag));
   end
   wait_until_idle();
-  for (int k = 0; k < 8; k++) begin
+  n = stimulus::new_strip(3'd0, 2'd0, OP_ACC_DATA, 5'd12, app_tag, ref_tag);
+  offer(n);
+  wait_accepted(n);
+  stream_policy = POLICY_ROUND_ROBIN;
+  for (int k = 1; k < 8; k++) begin
     n = stimulus::new_unbound_beats(3'(k), 1);
     expect_unbound(n);
     activate(n);
   end
+  wait_until_idle();
+  stream_policy = POLICY_IN_ORDER;
+  n = stimulus::new_unbound_beats(3'd0, 1);
+  expect_unbound(n);
+  activate(n);
+  offer(stimulus::new_drain(3'd1, 2'd0, OP_DRAIN_PQ, 5'd0, 5'd0, app_tag, ref_tag));
   wait_until_idle();
 
   // sixteen descriptors fill the status queue and stop the descriptor port; unbound beats of
@@ -562,7 +582,11 @@ task automatic run_engine_reset();
   int first;
   int release_cycle;
   real released;
+  real synchronized;
+  real held_until;
+  real sampled;
   logic [31:0] value;
+  bit error;
   ahb_write(REG_IRQ_ENABLE, 32'h40);
   ahb_write(REG_COUNT_BASE, 32'h33);
   expect_count[EVT_GUARD] = 32'h33;
@@ -603,6 +627,7 @@ task automatic run_engine_reset();
   drain = stimulus::queue_stripe(2'd2, 8, OP_DRAIN_PQ, 1'b0, 1'b1);
   first = stripe_sent[0];
   @(posedge clk);
+  synchronized = $realtime;
   #(drive_delay);
   release_cycle = cycle;
   wait_accepted(first);
@@ -619,6 +644,24 @@ task automatic run_engine_reset();
   if (first_beat_cycle[first] != accept_cycle[first] + 1) begin
     fail($sformatf("first beat after the engine reset taken in cycle %0d, offered in %0d",
                    first_beat_cycle[first], accept_cycle[first] + 1));
+  end
+
+  // the engine holds its crossing reset for 12 cycles after the synchronized release, so a read
+  // whose address phase comes at the last hclk edge before then still ends with ERROR
+  held_until = synchronized + 12.0 * clk_period;
+  @(posedge hclk);
+  while ($realtime + 2.0 * hclk_period < held_until) begin
+    @(posedge hclk);
+  end
+  sampled = $realtime + hclk_period;
+  if (sampled >= held_until) begin
+    fail("bench: the read inside the engine's crossing reset hold comes too late");
+  end
+  #(hclk_drive);
+  ahb_transfer(1'b0, REG_COUNT_BASE, 3'd2, 32'd0, 1'b1, value, error);
+  if (!error) begin
+    fail($sformatf("engine register read sampled %0.1f ns after the synchronized release of rst_n ended OKAY",
+                   sampled - synchronized));
   end
   wait_engine_registers(released, "the engine reset");
   ahb_check(REG_IRQ_STATUS, 32'd0, "no event out of the engine reset");
@@ -644,6 +687,8 @@ task automatic run_ahb_reset();
   int drain;
   int later;
   int n;
+  int fewest;
+  int most;
   logic [31:0] unused;
   bit error;
   ident_limit = 6;
@@ -698,6 +743,30 @@ task automatic run_ahb_reset();
   wait_until_idle();
   wait_cycles(40);
   check_counters("after hresetn");
+
+  // a second hresetn with the engine idle, then a counter read in its first cycle, which waits out
+  // the 12 hclk cycles of the bus side's crossing reset and then crosses as usual
+  fewest = ahb_timeout;
+  most = 0;
+  for (int k = 0; k < 4; k++) begin
+    ahb_check(REG_COUNT_BASE + 12'h18, 32'(expect_count[EVT_DRAIN_DONE]), "drains done before the second hresetn");
+    fewest = ahb_data_waits < fewest ? ahb_data_waits : fewest;
+    most = ahb_data_waits > most ? ahb_data_waits : most;
+  end
+  @(posedge hclk);
+  #(hclk_drive);
+  hresetn = 1'b0;
+  wait_hclk(3);
+  #(hclk_drive);
+  hresetn = 1'b1;
+  ahb_transfer(1'b0, REG_COUNT_BASE + 12'h18, 3'd2, 32'd0, 1'b1, value, error);
+  if (error || value != 32'(expect_count[EVT_DRAIN_DONE])) begin
+    fail($sformatf("counter read in the first cycle after hresetn: ERROR %0d, data %08h", error, value));
+  end
+  if (ahb_data_waits < fewest + 12 || ahb_data_waits > most + 13) begin
+    fail($sformatf("counter read in the first cycle after hresetn took %0d wait states, %0d to %0d without the reset",
+                   ahb_data_waits, fewest, most));
+  end
 endtask
 
 // register access across the crossing

@@ -35,7 +35,7 @@ module rpe_egress
   output logic         evt_drain_done
 );
 
-  // drain contexts, oldest at head
+  // drain contexts, in drain order
   logic [1:0]  entry_valid;
   logic [1:0]  entry_closed;
   logic [1:0]  entry_poison;
@@ -44,137 +44,143 @@ module rpe_egress
   logic [3:0]  entry_op [2];
   logic [15:0] entry_app_tag [2];
   logic [31:0] entry_ref_tag [2];
-  logic        head;
-  logic        tail;
+  logic        read_slot;
+  logic        write_slot;
   logic        dctx_push;
   logic        close_target;
   logic        drain_end;
   logic        poison;
 
-  assign dctx_ready = !entry_valid[tail];
+  assign dctx_ready = !entry_valid[write_slot];
   assign dctx_push = dctx_valid && dctx_ready;
-  assign close_target = entry_valid[head] && !entry_closed[head] ? head : !head;
-  assign poison = entry_closed[head] ? entry_poison[head] : unit_poison[entry_unit[head]];
+  assign close_target = entry_valid[read_slot] && !entry_closed[read_slot] ? read_slot : !read_slot;
+  assign poison = entry_closed[read_slot] ? entry_poison[read_slot] : unit_poison[entry_unit[read_slot]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= 2'b00;
       entry_closed <= 2'b00;
       entry_poison <= 2'b00;
-      head <= 1'b0;
-      tail <= 1'b0;
+      read_slot <= 1'b0;
+      write_slot <= 1'b0;
     end else begin
       if (dctx_push) begin
-        entry_valid[tail] <= 1'b1;
-        entry_closed[tail] <= 1'b0;
-        tail <= !tail;
+        entry_valid[write_slot] <= 1'b1;
+        entry_closed[write_slot] <= 1'b0;
+        write_slot <= !write_slot;
       end
       if (dclose_valid) begin
         entry_closed[close_target] <= 1'b1;
         entry_poison[close_target] <= dclose_poison;
       end
       if (drain_end) begin
-        entry_valid[head] <= 1'b0;
-        head <= !head;
+        entry_valid[read_slot] <= 1'b0;
+        read_slot <= !read_slot;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (dctx_push) begin
-      entry_id[tail] <= dctx_id;
-      entry_unit[tail] <= dctx_unit;
-      entry_op[tail] <= dctx_op;
-      entry_app_tag[tail] <= dctx_app_tag;
-      entry_ref_tag[tail] <= dctx_ref_tag;
+      entry_id[write_slot] <= dctx_id;
+      entry_unit[write_slot] <= dctx_unit;
+      entry_op[write_slot] <= dctx_op;
+      entry_app_tag[write_slot] <= dctx_app_tag;
+      entry_ref_tag[write_slot] <= dctx_ref_tag;
     end
   end
 
-  // result beat register; beat 64 of each strip is a tuple-only beat without gb data
-  logic         e1_valid;
-  logic         e1_dest;
-  logic         e1_err;
-  logic [6:0]   e1_beat;
-  logic [255:0] e1_data;
+  // result item register
+  // Beat 64 of each result strip carries only a tuple. It enters as a closing
+  // item without gb data, and gb is held off for those two cycles.
+  logic         item_valid;
+  logic         item_dest;
+  logic         item_err;
+  logic [6:0]   item_beat;
+  logic [255:0] item_data;
+  logic [31:0]  item_ref_tag;
+  logic [1:0]   load_sector;
   logic [5:0]   beat_count;
-  logic [1:0]   tail_count;
+  logic [1:0]   closing_count;
   logic         out_ready;
-  logic         e1_load;
-  logic         e1_take;
+  logic         item_load;
+  logic         item_take;
   logic         gb_take;
-  logic         tail_load;
+  logic         closing_load;
 
-  assign e1_load = !e1_valid || out_ready;
-  assign e1_take = e1_valid && out_ready;
-  assign gb_ready = out_ready && tail_count == 2'd0;
+  assign item_load = !item_valid || out_ready;
+  assign item_take = item_valid && out_ready;
+  assign gb_ready = out_ready && closing_count == 2'd0;
   assign gb_take = gb_valid && gb_ready;
-  assign tail_load = e1_load && tail_count != 2'd0;
+  assign closing_load = item_load && closing_count != 2'd0;
+  assign load_sector = closing_count != 2'd0 ? 2'd3 : beat_count[5:4] - 2'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      e1_valid <= 1'b0;
-      e1_dest <= 1'b0;
-      e1_err <= 1'b0;
-      e1_beat <= 7'd0;
+      item_valid <= 1'b0;
+      item_dest <= 1'b0;
+      item_err <= 1'b0;
+      item_beat <= 7'd0;
       beat_count <= 6'd0;
-      tail_count <= 2'd0;
+      closing_count <= 2'd0;
     end else begin
-      if (e1_load) begin
-        e1_valid <= gb_take || tail_load;
+      if (item_load) begin
+        item_valid <= gb_take || closing_load;
       end
 
       if (gb_take) begin
-        e1_dest <= gb_dest;
-        e1_err <= gb_err;
-        e1_beat <= {1'b0, beat_count};
-      end else if (tail_load) begin
-        e1_dest <= tail_count == 2'd1;
-        e1_err <= 1'b0;
-        e1_beat <= 7'd64;
+        item_dest <= gb_dest;
+        item_err <= gb_err;
+        item_beat <= {1'b0, beat_count};
+      end else if (closing_load) begin
+        item_dest <= closing_count == 2'd1;
+        item_err <= 1'b0;
+        item_beat <= 7'd64;
       end
 
       if (gb_take && gb_dest) begin
         beat_count <= beat_count + 6'd1;
       end
       if (gb_take && gb_dest && beat_count == 6'd63) begin
-        tail_count <= 2'd2;
-      end else if (tail_load) begin
-        tail_count <= tail_count - 2'd1;
+        closing_count <= 2'd2;
+      end else if (closing_load) begin
+        closing_count <= closing_count - 2'd1;
       end
     end
   end
 
+  // The reference tag of the tuple is formed one stage early to keep the
+  // adder off the output path. It is stale only on beat 0 of a drain, which
+  // carries no tuple.
   always_ff @(posedge clk) begin
     if (gb_take) begin
-      e1_data <= gb_data;
+      item_data <= gb_data;
+    end
+    if (gb_take || closing_load) begin
+      item_ref_tag <= entry_ref_tag[read_slot] + 32'(load_sector);
     end
   end
 
   // tuple insertion
-  logic [191:0] residual [2];
-  logic [15:0]  crc_state [2];
+  logic [191:0] latest;
   logic [191:0] previous;
+  logic [15:0]  crc_state [2];
   logic [2:0]   shift;
   logic         at_tuple;
-  logic [1:0]   tuple_sector;
   logic [15:0]  guard;
   logic [15:0]  app_tag;
-  logic [31:0]  ref_tag;
   logic [63:0]  tuple;
   logic [255:0] result;
 
-  assign previous = residual[e1_dest];
-  assign shift = e1_beat[6:4];
-  assign at_tuple = e1_beat[3:0] == 4'd0 && shift != 3'd0;
-  assign tuple_sector = e1_beat[5:4] - 2'd1;
-  assign guard = crc_state[e1_dest] ^ {16{poison}};
-  assign app_tag = entry_app_tag[head];
-  assign ref_tag = entry_ref_tag[head] + 32'(tuple_sector);
+  assign shift = item_beat[6:4];
+  assign at_tuple = item_beat[3:0] == 4'd0 && shift != 3'd0;
+  assign guard = crc_state[item_dest] ^ {16{poison}};
+  assign app_tag = entry_app_tag[read_slot];
   assign tuple = {
-    ref_tag[7:0],
-    ref_tag[15:8],
-    ref_tag[23:16],
-    ref_tag[31:24],
+    item_ref_tag[7:0],
+    item_ref_tag[15:8],
+    item_ref_tag[23:16],
+    item_ref_tag[31:24],
     app_tag[7:0],
     app_tag[15:8],
     guard[7:0],
@@ -184,17 +190,17 @@ module rpe_egress
   always_comb begin
     if (at_tuple) begin
       case (shift)
-        3'd1: result = {e1_data[191:0], tuple};
-        3'd2: result = {e1_data[127:0], tuple, previous[191:128]};
-        3'd3: result = {e1_data[63:0], tuple, previous[191:64]};
+        3'd1: result = {item_data[191:0], tuple};
+        3'd2: result = {item_data[127:0], tuple, previous[191:128]};
+        3'd3: result = {item_data[63:0], tuple, previous[191:64]};
         default: result = {tuple, previous};
       endcase
     end else begin
       case (shift)
-        3'd0: result = e1_data;
-        3'd1: result = {e1_data[191:0], previous[191:128]};
-        3'd2: result = {e1_data[127:0], previous[191:64]};
-        default: result = {e1_data[63:0], previous};
+        3'd0: result = item_data;
+        3'd1: result = {item_data[191:0], previous[191:128]};
+        3'd2: result = {item_data[127:0], previous[191:64]};
+        default: result = {item_data[63:0], previous};
       endcase
     end
   end
@@ -204,9 +210,9 @@ module rpe_egress
   ) u_output_skid (
     .clk(clk),
     .rst_n(rst_n),
-    .in_valid(e1_valid),
+    .in_valid(item_valid),
     .in_ready(out_ready),
-    .in_data({entry_id[head], e1_dest, e1_beat[6], result}),
+    .in_data({entry_id[read_slot], item_dest, item_beat[6], result}),
     .out_valid(m_axis_tvalid),
     .out_ready(m_axis_tready),
     .out_data({m_axis_tid, m_axis_tdest, m_axis_tlast, m_axis_tdata})
@@ -216,47 +222,53 @@ module rpe_egress
   logic        data_take;
   logic [15:0] beat_remainder;
   logic [15:0] state_advanced;
-  logic        e2_valid;
-  logic        e2_dest;
-  logic        e2_first;
-  logic [15:0] e2_remainder;
+  logic        summed_valid;
+  logic        summed_dest;
+  logic        summed_first;
+  logic [15:0] summed_remainder;
 
-  assign data_take = e1_take && !e1_beat[6];
-  assign drain_end = e1_take && e1_beat[6] && e1_dest;
+  assign data_take = item_take && !item_beat[6];
+  assign drain_end = item_take && item_beat[6] && item_dest;
 
   rpe_crc16 u_beat_crc (
     .crc_in(16'd0),
-    .data(e1_data),
+    .data(item_data),
     .crc_out(beat_remainder)
   );
 
   rpe_crc16 u_state_crc (
-    .crc_in(crc_state[e2_dest]),
+    .crc_in(crc_state[summed_dest]),
     .data(256'd0),
     .crc_out(state_advanced)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      e2_valid <= 1'b0;
-      e2_dest <= 1'b0;
-      e2_first <= 1'b0;
+      summed_valid <= 1'b0;
+      summed_dest <= 1'b0;
+      summed_first <= 1'b0;
     end else begin
-      e2_valid <= data_take;
+      summed_valid <= data_take;
       if (data_take) begin
-        e2_dest <= e1_dest;
-        e2_first <= e1_beat[3:0] == 4'd0;
+        summed_dest <= item_dest;
+        summed_first <= item_beat[3:0] == 4'd0;
       end
     end
   end
 
+  // Out0 and out1 strictly alternate, so the residual of a strip is always the
+  // item before the latest one. Closing items shift stale data in, which is never
+  // read because no data beat follows them in the same drain.
   always_ff @(posedge clk) begin
-    if (data_take) begin
-      residual[e1_dest] <= e1_data[255:64];
-      e2_remainder <= beat_remainder;
+    if (item_take) begin
+      latest <= item_data[255:64];
+      previous <= latest;
     end
-    if (e2_valid) begin
-      crc_state[e2_dest] <= (e2_first ? 16'd0 : state_advanced) ^ e2_remainder;
+    if (data_take) begin
+      summed_remainder <= beat_remainder;
+    end
+    if (summed_valid) begin
+      crc_state[summed_dest] <= (summed_first ? 16'd0 : state_advanced) ^ summed_remainder;
     end
   end
 
@@ -276,15 +288,15 @@ module rpe_egress
     end else begin
       if (drain_end) begin
         drain_failed <= 1'b0;
-      end else if (data_take && e1_err) begin
+      end else if (data_take && item_err) begin
         drain_failed <= 1'b1;
       end
 
       if (drain_end) begin
         dsts_data <= '0;
-        dsts_data[STS_ID_LSB +: 3] <= entry_id[head];
-        dsts_data[STS_UNIT_LSB +: 2] <= entry_unit[head];
-        dsts_data[STS_OP_LSB +: 4] <= entry_op[head];
+        dsts_data[STS_ID_LSB +: 3] <= entry_id[read_slot];
+        dsts_data[STS_UNIT_LSB +: 2] <= entry_unit[read_slot];
+        dsts_data[STS_OP_LSB +: 4] <= entry_op[read_slot];
         dsts_data[STS_POISON] <= poison;
         dsts_data[STS_RES_ERR] <= drain_failed;
       end

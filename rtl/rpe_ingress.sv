@@ -74,7 +74,7 @@ module rpe_ingress
   logic [1:0]   strip_op [8];
   logic [7:0]   strip_coef [8];
   logic [15:0]  strip_app_tag [8];
-  logic [31:0]  strip_ref_tag [8];
+  logic [31:0]  expected_ref_tag [8];
   logic [191:0] residual [8];
   logic [15:0]  crc_state [8];
 
@@ -174,34 +174,33 @@ module rpe_ingress
   end
 
   // repacked beat register
-  logic        b_valid;
-  logic        b_done;
-  logic        b_load;
+  logic        packed_valid;
+  logic        packed_done;
+  logic        packed_load;
   logic        strip_beat;
   logic        dropped_beat;
-  logic [2:0]  b_id;
-  logic        b_crc_data;
-  logic        b_crc_first;
-  logic        b_check;
-  logic [1:0]  b_sector;
-  logic [15:0] b_guard;
-  logic [15:0] b_app_tag;
-  logic [31:0] b_ref_tag;
-  logic        b_end;
-  logic        b_length_error;
+  logic [2:0]  packed_id;
+  logic        packed_crc_data;
+  logic        packed_crc_first;
+  logic        packed_check;
+  logic [15:0] packed_guard;
+  logic [15:0] packed_app_tag;
+  logic [31:0] packed_ref_tag;
+  logic        packed_end;
+  logic        packed_length_error;
 
-  assign b_done = b_valid && (!rb_valid || rb_ready);
-  assign b_load = !b_valid || b_done;
-  assign beat_take = b_load && !ub_valid;
+  assign packed_done = packed_valid && (!rb_valid || rb_ready);
+  assign packed_load = !packed_valid || packed_done;
+  assign beat_take = packed_load && !ub_valid;
   assign strip_beat = beat_valid && beat_take && beat_bound;
   assign dropped_beat = beat_valid && beat_take && !beat_bound;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      b_valid <= 1'b0;
+      packed_valid <= 1'b0;
       rb_valid <= 1'b0;
-    end else if (b_load) begin
-      b_valid <= strip_beat;
+    end else if (packed_load) begin
+      packed_valid <= strip_beat;
       rb_valid <= strip_beat && (carries_data || strip_end);
     end
   end
@@ -214,36 +213,34 @@ module rpe_ingress
       rb_coef <= 8'd0;
       rb_last <= 1'b0;
       rb_nop <= 1'b0;
-      b_id <= 3'd0;
-      b_crc_data <= 1'b0;
-      b_crc_first <= 1'b0;
-      b_check <= 1'b0;
-      b_sector <= 2'd0;
-      b_end <= 1'b0;
-      b_length_error <= 1'b0;
-    end else if (b_load && strip_beat) begin
+      packed_id <= 3'd0;
+      packed_crc_data <= 1'b0;
+      packed_crc_first <= 1'b0;
+      packed_check <= 1'b0;
+      packed_end <= 1'b0;
+      packed_length_error <= 1'b0;
+    end else if (strip_beat) begin
       rb_unit <= strip_unit[beat_id];
       rb_beat <= data_beat;
       rb_merge <= merge;
       rb_coef <= strip_coef[beat_id];
       rb_last <= strip_end;
       rb_nop <= !carries_data;
-      b_id <= beat_id;
-      b_crc_data <= carries_data;
-      b_crc_first <= carries_data && data_beat[3:0] == 4'd0;
-      b_check <= at_tuple;
-      b_sector <= tuple_sector;
-      b_end <= strip_end;
-      b_length_error <= beat_last != at_end;
+      packed_id <= beat_id;
+      packed_crc_data <= carries_data;
+      packed_crc_first <= carries_data && data_beat[3:0] == 4'd0;
+      packed_check <= at_tuple;
+      packed_end <= strip_end;
+      packed_length_error <= beat_last != at_end;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (b_load && strip_beat) begin
+    if (strip_beat) begin
       rb_data <= repacked;
-      b_guard <= {tuple[7:0], tuple[15:8]};
-      b_app_tag <= {tuple[23:16], tuple[31:24]};
-      b_ref_tag <= {tuple[39:32], tuple[47:40], tuple[55:48], tuple[63:56]};
+      packed_guard <= {tuple[7:0], tuple[15:8]};
+      packed_app_tag <= {tuple[23:16], tuple[31:24]};
+      packed_ref_tag <= {tuple[39:32], tuple[47:40], tuple[55:48], tuple[63:56]};
     end
   end
 
@@ -256,63 +253,70 @@ module rpe_ingress
     .crc_out(beat_remainder)
   );
 
-  logic        c_valid;
-  logic [2:0]  c_id;
-  logic        c_crc_data;
-  logic        c_crc_first;
-  logic        c_check;
-  logic [1:0]  c_sector;
-  logic [15:0] c_guard;
-  logic [15:0] c_app_tag;
-  logic [31:0] c_ref_tag;
-  logic        c_end;
-  logic        c_length_error;
-  logic [15:0] c_remainder;
+  logic        summed_valid;
+  logic [2:0]  summed_id;
+  logic        summed_crc_data;
+  logic        summed_crc_first;
+  logic        summed_check;
+  logic [15:0] summed_guard;
+  logic        summed_app_error;
+  logic        summed_ref_error;
+  logic        summed_end;
+  logic        summed_length_error;
+  logic [15:0] summed_remainder;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      c_valid <= 1'b0;
-      c_id <= 3'd0;
-      c_crc_data <= 1'b0;
-      c_crc_first <= 1'b0;
-      c_check <= 1'b0;
-      c_sector <= 2'd0;
-      c_end <= 1'b0;
-      c_length_error <= 1'b0;
+      summed_valid <= 1'b0;
+      summed_id <= 3'd0;
+      summed_crc_data <= 1'b0;
+      summed_crc_first <= 1'b0;
+      summed_check <= 1'b0;
+      summed_app_error <= 1'b0;
+      summed_ref_error <= 1'b0;
+      summed_end <= 1'b0;
+      summed_length_error <= 1'b0;
     end else begin
-      c_valid <= b_done;
-      if (b_done) begin
-        c_id <= b_id;
-        c_crc_data <= b_crc_data;
-        c_crc_first <= b_crc_first;
-        c_check <= b_check;
-        c_sector <= b_sector;
-        c_end <= b_end;
-        c_length_error <= b_length_error;
+      summed_valid <= packed_done;
+      if (packed_done) begin
+        summed_id <= packed_id;
+        summed_crc_data <= packed_crc_data;
+        summed_crc_first <= packed_crc_first;
+        summed_check <= packed_check;
+        summed_app_error <= packed_app_tag != strip_app_tag[packed_id];
+        summed_ref_error <= packed_ref_tag != expected_ref_tag[packed_id];
+        summed_end <= packed_end;
+        summed_length_error <= packed_length_error;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (b_done) begin
-      c_guard <= b_guard;
-      c_app_tag <= b_app_tag;
-      c_ref_tag <= b_ref_tag;
-      c_remainder <= beat_remainder;
+    if (packed_done) begin
+      summed_guard <= packed_guard;
+      summed_remainder <= beat_remainder;
     end
   end
 
-  // sector guard and tag checks
+  // The expected reference tag steps by one at every tuple, which keeps an
+  // adder out of the compare path.
+  always_ff @(posedge clk) begin
+    if (packed_done && packed_check) begin
+      expected_ref_tag[packed_id] <= expected_ref_tag[packed_id] + 32'd1;
+    end
+    if (bind_valid) begin
+      expected_ref_tag[bind_id] <= bind_ref_tag;
+    end
+  end
+
+  // guard check
   logic [15:0] sector_state;
   logic [15:0] state_advanced;
   logic [15:0] running_crc;
   logic [15:0] guard_computed;
-  logic [31:0] ref_expected;
   logic        guard_mismatch;
-  logic        app_mismatch;
-  logic        ref_mismatch;
 
-  assign sector_state = crc_state[c_id];
+  assign sector_state = crc_state[summed_id];
 
   rpe_crc16 u_state_crc (
     .crc_in(sector_state),
@@ -320,41 +324,38 @@ module rpe_ingress
     .crc_out(state_advanced)
   );
 
-  assign running_crc = (c_crc_first ? 16'd0 : state_advanced) ^ c_remainder;
-  assign guard_computed = c_crc_data ? running_crc : sector_state;
-  assign ref_expected = strip_ref_tag[c_id] + 32'(c_sector);
-  assign guard_mismatch = guard_computed != c_guard;
-  assign app_mismatch = c_app_tag != strip_app_tag[c_id];
-  assign ref_mismatch = c_ref_tag != ref_expected;
+  assign running_crc = (summed_crc_first ? 16'd0 : state_advanced) ^ summed_remainder;
+  assign guard_computed = summed_crc_data ? running_crc : sector_state;
+  assign guard_mismatch = guard_computed != summed_guard;
 
   always_ff @(posedge clk) begin
-    if (c_valid && c_crc_data) begin
-      crc_state[c_id] <= running_crc;
+    if (summed_valid && summed_crc_data) begin
+      crc_state[summed_id] <= running_crc;
     end
   end
 
-  logic       d_valid;
-  logic [2:0] d_id;
-  logic       d_end;
-  logic       d_length_error;
+  logic       checked_valid;
+  logic [2:0] checked_id;
+  logic       checked_end;
+  logic       checked_length_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      d_valid <= 1'b0;
-      d_id <= 3'd0;
-      d_end <= 1'b0;
-      d_length_error <= 1'b0;
+      checked_valid <= 1'b0;
+      checked_id <= 3'd0;
+      checked_end <= 1'b0;
+      checked_length_error <= 1'b0;
       evt_guard <= 1'b0;
       evt_app <= 1'b0;
       evt_ref <= 1'b0;
     end else begin
-      d_valid <= c_valid;
-      d_id <= c_id;
-      d_end <= c_valid && c_end;
-      d_length_error <= c_length_error;
-      evt_guard <= c_valid && c_check && guard_mismatch;
-      evt_app <= c_valid && c_check && app_mismatch;
-      evt_ref <= c_valid && c_check && ref_mismatch;
+      checked_valid <= summed_valid;
+      checked_id <= summed_id;
+      checked_end <= summed_valid && summed_end;
+      checked_length_error <= summed_length_error;
+      evt_guard <= summed_valid && summed_check && guard_mismatch;
+      evt_app <= summed_valid && summed_check && summed_app_error;
+      evt_ref <= summed_valid && summed_check && summed_ref_error;
     end
   end
 
@@ -371,16 +372,16 @@ module rpe_ingress
       ret_len_err <= 1'b0;
       evt_length <= 1'b0;
     end else begin
-      ret_valid <= d_end;
-      evt_length <= d_end && d_length_error;
-      if (d_end) begin
-        ret_id <= d_id;
-        ret_unit <= strip_unit[d_id];
-        ret_op <= {2'b00, strip_op[d_id]};
-        ret_guard_err <= guard_failed[d_id] || evt_guard;
-        ret_app_err <= app_failed[d_id] || evt_app;
-        ret_ref_err <= ref_failed[d_id] || evt_ref;
-        ret_len_err <= d_length_error;
+      ret_valid <= checked_end;
+      evt_length <= checked_end && checked_length_error;
+      if (checked_end) begin
+        ret_id <= checked_id;
+        ret_unit <= strip_unit[checked_id];
+        ret_op <= {2'b00, strip_op[checked_id]};
+        ret_guard_err <= guard_failed[checked_id] || evt_guard;
+        ret_app_err <= app_failed[checked_id] || evt_app;
+        ret_ref_err <= ref_failed[checked_id] || evt_ref;
+        ret_len_err <= checked_length_error;
       end
     end
   end
@@ -406,7 +407,7 @@ module rpe_ingress
     end
   end
 
-  // context updates; a bind comes last so that it takes priority
+  // context updates, bind last so that it takes priority
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bound <= 8'd0;
@@ -429,10 +430,10 @@ module rpe_ingress
         unbound_reported[beat_id] <= 1'b1;
       end
 
-      if (d_valid) begin
-        guard_failed[d_id] <= guard_failed[d_id] || evt_guard;
-        app_failed[d_id] <= app_failed[d_id] || evt_app;
-        ref_failed[d_id] <= ref_failed[d_id] || evt_ref;
+      if (checked_valid) begin
+        guard_failed[checked_id] <= guard_failed[checked_id] || evt_guard;
+        app_failed[checked_id] <= app_failed[checked_id] || evt_app;
+        ref_failed[checked_id] <= ref_failed[checked_id] || evt_ref;
       end
 
       if (ret_valid) begin
@@ -461,7 +462,6 @@ module rpe_ingress
       strip_op[bind_id] <= bind_op[1:0];
       strip_coef[bind_id] <= bind_op == OP_ACC_DATA ? GENERATOR_POWERS[8 * bind_index +: 8] : 8'd1;
       strip_app_tag[bind_id] <= bind_app_tag;
-      strip_ref_tag[bind_id] <= bind_ref_tag;
     end
   end
 

@@ -1,0 +1,135 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates and the specification's uncertainty, from the
+sign-off SDC of the functional mode. Placement figures use placement
+parasitics and ideal clocks, so they are estimates. Overflow is the global
+router's count. The record of each run follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area
+   * - `R01 first synthesis`_
+     - rpe_slice
+     - synthesis, OUT_DEPTH 8
+     -
+     -
+     -
+     -
+     -
+     - 13,146 cells, 600,795 um2 with SRAMs
+   * - `R02 slice placement`_
+     - rpe_slice
+     - global placement, OUT_DEPTH 12
+     - +0.505
+     - 0
+     - -0.405 (before the tree)
+     - 11
+     -
+     - die 1,115.04 x 892.08 um, 56.0% at floorplan
+   * - `R03 top placement`_
+     - pacaya_rpe
+     - global placement
+     - -0.111
+     - -0.111
+     - +0.285
+     - 12,816 (3 iterations)
+     -
+     - die 2,617.92 x 2,014.74 um, 61.6% of rows at floorplan
+   * - `R04 bench and mutants`_
+     - both
+     - RTL bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+
+R01 first synthesis
+-------------------
+
+The slice was synthesized by the flow (``make ... synth`` with
+``flow/rpe_slice/config.mk``, ABC_AREA 1) at the package's first depth of 8
+entries, on the RTL of commit 1884d20. The count was 13,146 cells: 12,073
+logic cells with 2,257 flops and 8 clock gates, 1,071 buffers, 2 ties and the
+four SRAMs. The planned slice is 15,000 cells, and each staging entry adds
+129 flops with their select, so the depth was set to the largest legal value,
+12. The flow's synthesis of the slice at depth 12 (commit fcc1875) gave
+15,140 cells: 13,935 logic cells with 2,775 flops and 12 clock gates, 1,199
+buffers, 2 ties and 4 SRAMs. 2,775 flops need five chains of at most 600, so
+``SLICE_CHAINS`` is 5.
+
+The top's own logic at the same commit is 40,166 cells: 31,404 logic cells
+with 6,283 flops and 34 clock gates, 8,756 buffers and 2 ties. That is 1.85
+times the 17,000 estimated in the requirements. The ingress (eight contexts
+of 24 residual bytes, the input skid buffer and its 256-bit select) and the
+egress take most of it: 13,605 and 8,383 cells in a hierarchical count with
+the typical library.
+
+R02 slice placement
+-------------------
+
+``flow/ci_place.sh`` (commit fcc1875, 8 threads, 257 s) took the slice from
+RTL to global placement. The floorplan check passed every item::
+
+  PASS utilization: 56.0% (307,058 um2 of cells over 548,394 um2), 56 +/- 1%
+  PASS orientation: u_sram_p_lo MX, u_sram_q_lo R0, u_sram_p_hi MX, u_sram_q_hi R0
+  PASS bands: 101.17 and 101.17 um, 90 to 110
+  PASS chains: 5 chains of 5, longest 555 of at most 600, 2775 of 2775 scan flops
+  worst slack max 0.505
+  worst slack min -0.405
+
+The hold misses are the SRAM inputs, which need about 1 ns of hold at the
+slow corner and are repaired after the clock tree. The tightest functional
+path runs from ``res_ready`` through the staging buffer's pop select to the 66
+head flops (2.3 ns inside the slice). Five SRAM ``B_DIN`` pins show 0.60 to
+0.62 ns of slew against the 0.60 ns limit, and the global router's 11
+overflows sit at the mouth of band B. Picture: ``rpe_slice_placed.png``.
+
+R03 top placement
+-----------------
+
+The top was placed with the views of the placed slice (abstract and Liberty
+per corner, each in its own session), on commit fcc1875. Timing read with
+``flow/common/report_placed.tcl``::
+
+  worst slack max -0.111
+  tns max -0.111
+  worst slack min 0.285
+  u_ingress.rb_data[129]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)    6.92    7.03   -0.11 (VIOLATED)
+
+The one setup miss is the ingress path from the input skid buffer's output
+through the repacking select to the repacked beat (12 logic levels). The
+WNS is within the trial target of -0.375 ns. Global routing overflowed: 8,585
+overflows along the slice edges, where the abstract blocks every layer up to
+its pins, about 2,600 in the south band where it meets the spine, and about
+1,600 in the spine. The top is not ready for routing until these are removed.
+Picture: ``pacaya_rpe_placed.png``.
+
+R04 bench and mutants
+---------------------
+
+``signoff run signoff/pacaya_rpe.toml --only lock,design,bench,coverage,mutants``
+and the same for ``signoff/rpe_slice.toml`` on commit 41f7db2 passed::
+
+  PASS  bench        14 of 14 items passed, 54 s
+  PASS  coverage     3 of 3 items passed, 56 s
+  PASS  mutants      2 of 2 items passed, 300 s
+  figures: bench_unit_cycles=590 bench_drain_latency=11 bench_rebuild_unit_cycles=593 bench_verify_unit_cycles=723
+
+Coverage is 100% of lines and 99.3% of branches at the top, 100% and 100% in
+the slice. The top's draw caught 26 of 30 mutants and 17 of 20 in control
+logic; the slice's draw caught 30 of 30 and 17 of 20. The survivors and
+the argument for each are listed in the README. ``tests/throughput.py`` gave 590 cycles per 8+2 unit at OUT_DEPTH 4, 8
+and 12.

@@ -1,0 +1,85 @@
+# Pacaya-RPE
+
+Pacaya-RPE is the RAID-6 parity and data-integrity engine of the storage
+controller. It takes T10-protected strips on a 256-bit AXI4-Stream, checks and
+strips their protection tuples, accumulates P and Q parity of up to four open
+stripe units in GF(2^8), and drains a unit as P and Q, as a verify result, or
+as the two lost strips of a two-erasure rebuild, with regenerated tuples on a
+second 256-bit stream. It is built in IHP SG13G2 at 133 MHz as four placements
+of one hardened parity slice (`rpe_slice`, four two-port SRAMs each) inside the
+top `pacaya_rpe`.
+
+![placed top](runs/pacaya_rpe_placed.png)
+
+The design is specified in `doc/specification.rst`, its ports and registers in
+`doc/interface.rst`, and the review of its plan in `doc/design_review.rst`.
+`doc/integration.rst` holds the notes for chip integration.
+
+## Status
+
+The design is **not signed off**. The RTL is complete and passes its bench;
+both levels are placed at 7.5 ns. Clock tree, routing, GDS and the full
+sign-off runs are still open (see `signoff/pending`).
+
+| target | specification | measured | run |
+|---|---|---|---|
+| cycles per sustained 8+2 unit | at most 600 | 590 | R04 |
+| drain latency, uncontended | at most 12 cycles | 11 | R04 |
+| throughput at OUT_DEPTH 4, 8, 12 | unchanged | 590, 590, 590 | R04 |
+| slice utilization at floorplan | 56% | 56.0% | R02 |
+| slice placed WNS, slow corner | -0.375 ns or better | +0.505 ns | R02 |
+| top placed WNS, slow corner | -0.375 ns or better | -0.111 ns | R03 |
+| die ratio | about 1.3 | 2,617.92 x 2,014.74 um, 1.30 | R03 |
+| channels between stacked slices | at most 40 um | 20 um | R03 |
+| slice cells | about 15,000 | 15,140 (13,935 logic) | R01 |
+| top's own cells | about 17,000 | 40,166 (31,404 logic) | R01 |
+| line and branch coverage | 90% | 100% and 99.3% | R04 |
+
+The runs are recorded in `runs/index.rst`; their figures come from the commit
+named in each record.
+
+## Layout
+
+```
+rtl/            SystemVerilog, one module per file; rpe_pkg.sv holds OUT_DEPTH and the chain counts
+tb/             self-checking top-level testbench (ten runs)
+model/          Python reference model; tests/test_model.py tests it
+tests/          model tests, throughput script, generated cases, fault inputs of the own checks
+constraints/    SDC for each level and mode (func, shift)
+flow/           OpenROAD-flow-scripts configurations and hooks of both levels
+scripts/        own checks: floorplan targets, scan flush, four-state reset, current density
+signoff/        sign-off configurations, the locked limits and the pending list
+runs/           run table, records, layout pictures
+doc/            specification, interface, review table, integration notes
+```
+
+## Tools
+
+The project needs the installed tools of this machine: OpenROAD and
+OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
+Icarus Verilog, KLayout, the IHP SG13G2 kit (`$PDK_ROOT`), Python 3 with pytest,
+and `signoff`, the sign-off command that judges every level. Only a
+`signoff run` that ends in SIGNOFF PASS is a sign-off.
+
+## Test command
+
+`make ci` is the test command of the continuous integration (`.ci/run` installs
+what it needs and calls it). It runs the model tests, `signoff run --only
+lock,design,bench,mutants` at both levels, the slice flow through global
+placement with its constraint, placement, supply and floorplan checks, and
+`signoff run --early` at both levels.
+
+Other targets: `make slice-place`, `make slice-views`, `make top-place`,
+`make throughput`, `make cases`.
+
+## Surviving mutants
+
+The draws of `signoff run --only mutants` leave these survivors. Each changes
+no behaviour at the ports, for the reason given, so no test can catch it.
+
+| level, number | change | why no port shows it |
+|---|---|---|
+| top 9 | `u_regs.u_engine.select` loses its reset | it is loaded in the cycle that starts every access, so its reset value is never read |
+| top 13 | the crossing's edge detector fires during a clear | the request it raises is blocked while the clear lasts (at least 12 cycles of the other side), and the word it captures is overwritten before any access reads it |
+| top 91, slice 95, 98, 106 | the merge select acts on a drain | a drain writes only zero into a word that it has just marked unwritten, and its rebuild multiply uses the old values; the next accumulate of that word takes zero as its old value |
+| top 94 | the slice's `c2_valid` loses its reset | the synchronized reset spans at least one clock edge, at which `c2_valid` loads the cleared `c1_valid` |

@@ -74,12 +74,13 @@ Other targets: `make slice-place`, `make slice-views`, `make top-place`,
 
 ## Surviving mutants
 
-The draws of `signoff run --only mutants` leave these survivors. Each changes
-no behaviour at the ports, for the reason given, so no test can catch it.
+The draws of `signoff run --only mutants` on the committed RTL leave these
+survivors (top: 29 of 30 caught, 18 of 20 in control logic; slice: 30 of 30
+and 17 of 20). Each changes no behaviour at the ports, for the reason given,
+so no test can catch it.
 
 | level, number | change | why no port shows it |
 |---|---|---|
-| top 9 | `u_regs.u_engine.select` loses its reset | it is loaded in the cycle that starts every access, so its reset value is never read |
 | top 13 | the crossing's edge detector fires during a clear | the request it raises is blocked while the clear lasts (at least 12 cycles of the other side), and the word it captures is overwritten before any access reads it |
 | top 91, slice 95, 98, 106 | the merge select acts on a drain | a drain writes only zero into a word that it has just marked unwritten, and its rebuild multiply uses the old values; the next accumulate of that word takes zero as its old value |
-| top 94 | the slice's `c2_valid` loses its reset | the synchronized reset spans at least one clock edge, at which `c2_valid` loads the cleared `c1_valid` |
+| top 96 | the slice's `c2_valid` loses its reset | the synchronized reset spans at least one clock edge, at which `c2_valid` loads the cleared `c1_valid` |

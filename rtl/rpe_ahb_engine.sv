@@ -45,9 +45,11 @@ module rpe_ahb_engine
     .change(request_change)
   );
 
+  // the gates also open during reset, so that the clock reaches these
+  // registers while their asynchronous reset is held
   rpe_clock_gate u_capture_gate (
     .clk(clk),
-    .enable(request_change),
+    .enable(request_change || !rst_n),
     .scan_en(scan_en),
     .gclk(capture_clock)
   );
@@ -122,7 +124,7 @@ module rpe_ahb_engine
 
     rpe_clock_gate u_gate (
       .clk(clk),
-      .enable(load || evt[k]),
+      .enable(load || evt[k] || !rst_n),
       .scan_en(scan_en),
       .gclk(counter_clock)
     );

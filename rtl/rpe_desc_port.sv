@@ -33,9 +33,11 @@ module rpe_desc_port
   logic        sample_clk;
   logic [63:0] sample_data;
 
+  // open during reset too, so that the clock reaches the sample registers
+  // while their asynchronous reset is held
   rpe_clock_gate u_sample_gate (
     .clk(clk),
-    .enable(desc_valid && !checking && !desc_ready),
+    .enable((desc_valid && !checking && !desc_ready) || !rst_n),
     .scan_en(scan_en),
     .gclk(sample_clk)
   );

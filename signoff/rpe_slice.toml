@@ -39,3 +39,8 @@ input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no test-mode logic of its own; the port keeps its scan interface the same as the top's, where test_mode bypasses the reset synchronizer"

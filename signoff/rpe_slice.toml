@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/flow/rpe_slice/results/ihp-sg13g2/rpe_slice/base/1_2_yosys.v"
-odb = "build/flow/rpe_slice/results/ihp-sg13g2/rpe_slice/base/6_final.odb"
-gds = "build/flow/rpe_slice/results/ihp-sg13g2/rpe_slice/base/6_final.gds"
+odb = "build/flow/rpe_slice/results/ihp-sg13g2/rpe_slice/repair/6_final.odb"
+gds = "build/flow/rpe_slice/results/ihp-sg13g2/rpe_slice/repair/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

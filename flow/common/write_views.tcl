@@ -10,11 +10,16 @@ close $sdc
 set out [file tempfile copy view.sdc]
 puts $out [join $constraints "\n"]
 close $out
-read_sdc $copy
-file delete $copy
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+  set ::clock_tree_built 1
+} else {
+  estimate_parasitics -placement
+}
+read_sdc $copy
+file delete $copy
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(VIEW_DIR)

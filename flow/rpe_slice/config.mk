@@ -63,3 +63,19 @@ export IO_PLACER_V = Metal4
 # pins 9 um apart on each layer do not fit on Metal3 alone, so both layers take about half
 export PLACE_PINS_ARGS = -exclude left:* -exclude top:* -exclude bottom:* -min_distance 9
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/supplies.tcl
+
+# clock tree
+# the Liberty fanout limit of 8 binds the tree's own buffers too, so clusters stay at 8 and the root is rebuffered
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SLICE_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.08
+
+# routing
+# the SRAM data inputs allow 0.6 ns of slew, which their xnor drivers reach through the band wires
+export SLEW_MARGIN = 20
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -5,20 +5,49 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${1:-$root/build/flow/rpe_slice}
 views=${2:-$root/build/views}
-results=$work/results/ihp-sg13g2/rpe_slice/base
+results=$work/results/ihp-sg13g2/rpe_slice
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
 
+# the repaired or the plain routed slice with its extracted parasitics, else the placed one with estimates
+odb=$results/base/3_place.odb
+spef=
+for variant in repair base; do
+  if [ -f "$results/$variant/6_final.odb" ] && [ -f "$results/$variant/6_final.spef" ]; then
+    odb=$results/$variant/6_final.odb
+    spef=$results/$variant/6_final.spef
+    break
+  fi
+done
+[ -n "$spef" ] || echo "views.sh: no routed slice in $results, views from placement"
+mkdir -p "$views"
+
 for corner in slow typ fast; do
   case $corner in
-    slow) libs="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib" ;;
-    typ) libs="$platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib ${sram}_typ_1p20V_25C.lib" ;;
-    fast) libs="$platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib" ;;
+    slow)
+      libs="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib"
+      scale=1.12
+      ;;
+    typ)
+      libs="$platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib ${sram}_typ_1p20V_25C.lib"
+      scale=1
+      ;;
+    fast)
+      libs="$platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib"
+      scale=0.88
+      ;;
   esac
-  lef=()
-  [ "$corner" = typ ] && lef=(VIEW_LEF=1)
-  env VIEW_LIBS="$libs" VIEW_ODB="$results/3_place.odb" VIEW_SDC="$work/rpe_slice_flow.sdc" \
-    VIEW_DIR="$views" VIEW_CORNER=$corner PLATFORM_DIR="$platform" "${lef[@]}" \
-    openroad -no_init -threads 8 -exit "$root/flow/common/write_views.tcl" > "$work/views_$corner.log" 2>&1
+  settings=(VIEW_LIBS="$libs" VIEW_ODB="$odb" VIEW_SDC="$work/rpe_slice_flow.sdc" VIEW_DIR="$views"
+    VIEW_CORNER=$corner PLATFORM_DIR="$platform")
+  [ "$corner" = typ ] && settings+=(VIEW_LEF=1)
+
+  # wire capacitance of the slow and fast corners is 12% above and below the typical extraction
+  if [ -n "$spef" ]; then
+    sed "s/^\*C_UNIT 1 PF/*C_UNIT $scale PF/" "$spef" > "$work/views_$corner.spef"
+    settings+=(VIEW_SPEF="$work/views_$corner.spef")
+  fi
+
+  env "${settings[@]}" openroad -no_init -threads 8 -exit "$root/flow/common/write_views.tcl" \
+    > "$work/views_$corner.log" 2>&1
 done
 ls "$views"

@@ -6,11 +6,11 @@ SLICE_WORK = $(CURDIR)/build/flow/rpe_slice
 TOP_WORK = $(CURDIR)/build/flow/pacaya_rpe
 CI_WORK = $(CURDIR)/build/flow/ci
 TOP_SYNTH_WORK = $(CURDIR)/build/flow/ci_top
-SLICE_RESULTS = $(SLICE_WORK)/results/ihp-sg13g2/rpe_slice/base
-TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/pacaya_rpe/base
+SLICE_FINAL = $(SLICE_WORK)/results/ihp-sg13g2/rpe_slice/repair
+TOP_FINAL = $(TOP_WORK)/results/ihp-sg13g2/pacaya_rpe/base
 
-.PHONY: ci model-test bench early checks cases throughput \
-	slice-place slice-views top-place top-synth clean
+.PHONY: ci model-test bench early cases throughput ci-place top-synth \
+	slice-place slice-gds slice-views top-place top-gds signoff own-checks handoff clean
 
 # the test command of the continuous integration
 ci: model-test bench ci-place early
@@ -45,11 +45,48 @@ early: ci-place top-synth
 slice-place:
 	$(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) place
 
-slice-views: slice-place
+# clock tree, routing and GDS, then the repair stage on the routed layout
+slice-gds:
+	$(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) finish
+	THREADS=$(THREADS) flow/rpe_slice/repair_routed.sh $(SLICE_WORK)
+
+slice-views: slice-gds
 	flow/rpe_slice/views.sh $(SLICE_WORK)
 
 top-place: slice-views
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) place
 
+top-gds: slice-views
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) finish
+
+# every level from its sources to GDS, the sign-off of each, and the own checks
+signoff: top-gds
+	signoff run signoff/rpe_slice.toml --out build/signoff/rpe_slice -j $(THREADS)
+	signoff run signoff/pacaya_rpe.toml --out build/signoff/pacaya_rpe -j $(THREADS)
+	$(MAKE) own-checks
+
+own-checks:
+	python3 scripts/sim/reset_xcheck.py
+	python3 scripts/sim/reset_xcheck.py --top rpe_slice
+	python3 scripts/sim/scan_flush.py $(TOP_FINAL)/6_final.v $(SLICE_FINAL)/6_final.v --top pacaya_rpe
+	python3 scripts/sim/scan_flush.py $(SLICE_FINAL)/6_final.v --top rpe_slice
+	python3 scripts/timing/flat_sta.py --top-run build/signoff/pacaya_rpe --slice-run build/signoff/rpe_slice
+	python3 scripts/power/current_density.py build/signoff/rpe_slice/ir/*.current.csv --odb $(SLICE_FINAL)/6_final.odb
+	python3 scripts/power/current_density.py build/signoff/pacaya_rpe/ir/*.current.csv --odb $(TOP_FINAL)/6_final.odb
+	python3 scripts/checks/floorplan_check.py --config $(SLICE_CONFIG) --results $(SLICE_FINAL)
+	python3 scripts/checks/floorplan_check.py --config $(TOP_CONFIG) --results $(TOP_FINAL)
+
+# hand-off views for chip integration
+handoff: signoff
+	mkdir -p build/handoff
+	cp $(SLICE_FINAL)/6_final.gds build/handoff/rpe_slice.gds
+	cp $(TOP_FINAL)/6_final.gds build/handoff/pacaya_rpe.gds
+	cp build/views/rpe_slice.lef build/views/rpe_slice_*.lib build/handoff/
+	cp $(SLICE_FINAL)/6_final.v build/handoff/rpe_slice.v
+	cp $(TOP_FINAL)/6_final.v build/handoff/pacaya_rpe.v
+	cp $(SLICE_FINAL)/6_final.spef build/handoff/rpe_slice.spef
+	cp $(TOP_FINAL)/6_final.spef build/handoff/pacaya_rpe.spef
+	cp constraints/*.sdc build/handoff/
+
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/views build/handoff

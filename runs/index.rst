@@ -46,6 +46,15 @@ router's count. The record of each run follows the table.
      - 12,816 (3 iterations)
      -
      - die 2,617.92 x 2,014.74 um, 61.6% of rows at floorplan
+   * - `R05 slice to GDS and sign-off`_
+     - rpe_slice
+     - GDS, full sign-off: SIGNOFF PASS
+     - +0.215
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 21,883 cells, 392,564 um2 of cells, die 994,705 um2
    * - `R04 bench and mutants`_
      - both
      - RTL bench, coverage, mutants
@@ -133,3 +142,78 @@ the slice. The top's draw caught 26 of 30 mutants and 17 of 20 in control
 logic; the slice's draw caught 30 of 30 and 17 of 20. The survivors and
 the argument for each are listed in the README. ``tests/throughput.py`` gave 590 cycles per 8+2 unit at OUT_DEPTH 4, 8
 and 12.
+
+R05 slice to GDS and sign-off
+-----------------------------
+
+The slice was taken from its placed database through the clock tree, global
+and detailed routing, fill and GDS (``make slice-gds``), on commit 4dd6922.
+The SRAM clock pins were taken off the register tree and fed by a short
+branch of their own, so they are clocked 1.01 ns after the port against a
+register mean of 2.03 ns at the slow corner. That leaves 2.0 ns of slack on
+the SRAM read path and 0.34 ns of hold on the SRAM inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - clock tree
+     - +0.192
+     - 0
+     - +0.081
+     -
+     -
+     - 382,485
+   * - global route
+     - -0.00
+     - -0.00
+     - met
+     - 0
+     -
+     - 384,954
+   * - detailed route
+     - -0.806
+     - -19.83
+     - +0.072
+     -
+     - 0
+     - 384,976
+   * - repair on the routed layout
+     - +0.215
+     - 0
+     - +0.047
+     -
+     - 0
+     - 392,564
+
+Global routing with the suggested adjustment of 0.5 on Metal3 stopped with
+791 overflows where nets cross the SRAM strips; 0.3 on Metal3 (Metal2 0.65,
+0.15 above) gave none. Detailed routing was clean, but the extracted slow
+corner missed setup by 0.806 ns with 35 slew and 26 capacitance violations,
+because logic placed in the two bands is joined by wires that run around the
+SRAM column. ``flow/rpe_slice/repair_routed.sh`` buffers the 261 nets whose
+routed slew passes 0.8 ns, repairs timing with the extracted parasitics at
+the sign-off capacitance, reroutes incrementally and clears the antennas that
+the reroute broke (95 diodes in two rounds).
+
+The full sign-off on the repaired layout (``signoff run signoff/rpe_slice.toml
+--record``, commit 4dd6922 with the RTL of d05d71f) ended::
+
+  PASS  slack        42 of 42 items passed, 259 s
+  PASS  drc          3 of 3 items passed, 773 s
+  PASS  lvs          10 of 10 items passed, 231 s
+  PASS  ir           2 of 2 items passed, 358 s
+  SIGNOFF PASS rpe_slice: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Static IR drop is 0.26% of the supply against the slice's 1.5%, power 59.1
+mW on the workload, and the worst DC current is 0.447 of the LEF limit
+(Metal1, ``scripts/power/current_density.py``). ``scripts/sim/scan_flush.py``
+flushed all five chains of 555 flops in the final netlist. The summary is in
+``rpe_slice_signoff.txt``, the stages in ``rpe_slice_route.txt``, the picture
+in ``rpe_slice_routed.png``. The fast-corner hold slack of 0.047 ns is thin.

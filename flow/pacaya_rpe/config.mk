@@ -9,9 +9,14 @@ COMMON_FLOW_DIR = $(PROJECT_DIR)/flow/common
 export NUM_CORES ?= 8
 
 # slice views from its own flow
+# the slice routes nothing on TopMetal1, where it has only its supply straps, so the top's copy of the
+# abstract leaves that layer free between the straps
 SLICE_VIEWS ?= $(PROJECT_DIR)/build/views
-export ADDITIONAL_LEFS = $(SLICE_VIEWS)/rpe_slice.lef
+export ADDITIONAL_LEFS = $(WORK_HOME)/rpe_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/rpe_slice_typ.lib
+$(ADDITIONAL_LEFS): $(SLICE_VIEWS)/rpe_slice.lef $(TOP_FLOW_DIR)/abstract.awk
+	mkdir -p $(dir $@)
+	awk -f $(TOP_FLOW_DIR)/abstract.awk $< > $@
 
 # corners
 export CORNERS = slow fast
@@ -21,11 +26,14 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(AD
 export LIB_FILES = $(TYP_LIB_FILES)
 
 # constraints
-# shift paths need hold repair too, so the flow's copy of the SDC leaves scan_en and test_mode free
+# shift paths need hold repair too, so the flow's copy of the SDC leaves scan_en and test_mode free.
+# both are constant in every mode that sign-off times, so the copy gives them false paths instead of
+# the streams' budget, which their fanout to every scan flop can never meet.
 export SDC_FILE = $(WORK_HOME)/pacaya_rpe_flow.sdc
+export TOP_FLOW_SDC = $(SDC_FILE)
 $(SDC_FILE): $(PROJECT_DIR)/constraints/pacaya_rpe.sdc
 	mkdir -p $(dir $@)
-	sed '/^set_case_analysis/d' $< > $@
+	sed 's/^set_case_analysis [01] /set_false_path -from /' $< > $@
 
 # synthesis
 # the slice is a black box here, and its own modules stay out
@@ -38,15 +46,17 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7500
 
 # floorplan
-# the top's scan-replaced cells take 673,100 um2 (6,283 flops and 5,614 ties among them), which need
-# 1,086,000 um2 of rows at 62%. the slices (1,115.04 x 892.08 um) stand flush with the core's north,
-# west and east edges, 20 um apart, inside 10 um edges. a 188 um south band and a 368 um spine give
-# those rows at a width of 1.3 times the height: 2,617.92 x 2,014.74 um on the site and row grid.
-export DIE_AREA = 0 0 2617.92 2014.74
-export CORE_AREA = 10.08 11.34 2607.84 2003.4
+# the top's scan-replaced cells take 673,100 um2 (6,283 flops and 5,614 ties among them), and
+# placement's buffers bring them to 770,000 um2. the wide realigners and the slices' buses need that
+# at 55% of the rows or less to route, so 1,370,000 um2. the slices (1,115.04 x 892.08 um) stand
+# flush with the core's north, west and east edges, 20 um apart, inside 10 um edges. a 241 um south
+# band and a 438 um spine give those rows at a width of 1.3 times the height: 2,688.00 x 2,067.66 um
+# on the site and row grid.
+export DIE_AREA = 0 0 2688.0 2067.66
+export CORE_AREA = 10.08 11.34 2677.92 2056.32
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(COMMON_FLOW_DIR)/make_tracks.tcl
-export FASTROUTE_TCL = $(COMMON_FLOW_DIR)/fastroute.tcl
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
@@ -56,7 +66,7 @@ export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.65
+export PLACE_DENSITY = 0.6
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 TOP_CLK_CHAINS := $(shell sed -n 's/.*TOP_CLK_CHAINS = \([0-9]*\);/\1/p' $(PROJECT_DIR)/rtl/rpe_pkg.sv)
 TOP_HCLK_CHAINS := $(shell sed -n 's/.*TOP_HCLK_CHAINS = \([0-9]*\);/\1/p' $(PROJECT_DIR)/rtl/rpe_pkg.sv)
@@ -66,3 +76,21 @@ export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/supplies.tcl
+
+# clock tree
+# the tree builder balances the slices' clock pins by the insertion delay of their views
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# layout
+# the routed slice's own GDS replaces its abstract in the top's layout
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/rpe_slice/results/ihp-sg13g2/rpe_slice/repair/6_final.gds

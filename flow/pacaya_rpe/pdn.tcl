@@ -14,6 +14,7 @@ add_pdn_stripe -grid top -layer TopMetal2 -width 6.0 -pitch 50.0 -offset 10.0
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
-# slices: their TopMetal1 supply pins join the TopMetal2 mesh where it crosses them
-define_pdn_grid -name slices -macro -cells rpe_slice -voltage_domains CORE -grid_over_boundary
+# slices: their TopMetal1 supply pins join the TopMetal2 mesh where it crosses them. the halo keeps
+# the top's TopMetal1 straps out of the channels, where they would end in stubs beside the slices.
+define_pdn_grid -name slices -macro -cells rpe_slice -voltage_domains CORE -grid_over_boundary -halo {10 10 10 10}
 add_pdn_connect -grid slices -layers {TopMetal1 TopMetal2}

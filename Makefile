@@ -22,10 +22,10 @@ model-test:
 cases:
 	python3 -m model.gen_cases
 
-# bench, coverage of the draw of mutants, at both levels
+# bench, coverage and the draw of mutants, at both levels
 bench:
-	signoff run signoff/pacaya_rpe.toml --only lock,design,bench,mutants --out build/signoff/ci_pacaya_rpe -j $(THREADS)
-	signoff run signoff/rpe_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_rpe_slice -j $(THREADS)
+	signoff run signoff/pacaya_rpe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_pacaya_rpe -j $(THREADS)
+	signoff run signoff/rpe_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_rpe_slice -j $(THREADS)
 
 throughput:
 	python3 tests/throughput.py

@@ -65,7 +65,7 @@ and `signoff`, the sign-off command that judges every level. Only a
 
 `make ci` is the test command of the continuous integration (`.ci/run` installs
 what it needs and calls it). It runs the model tests, `signoff run --only
-lock,design,bench,mutants` at both levels, the slice flow through global
+lock,design,bench,coverage,mutants` at both levels, the slice flow through global
 placement with its constraint, placement, supply and floorplan checks, and
 `signoff run --early` at both levels.
 

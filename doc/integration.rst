@@ -1,9 +1,10 @@
 Pacaya-RPE integration notes
 ============================
 
-Pacaya-RPE is delivered as one hard block, ``pacaya_rpe``, of about
-2,500 x 1,920 um (first estimate, fixed at RTL freeze). Its streams,
-descriptor port and status port are on the south edge, facing the DMA fabric.
+Pacaya-RPE is delivered as one hard block, ``pacaya_rpe``, of
+2,688.00 x 2,067.66 um (5,557,870 um2), an outline fixed at RTL freeze. Its
+streams, descriptor port and status port are on the south edge, facing the DMA
+fabric.
 The AHB-Lite slave and the interrupt are on the west edge, and the scan ports
 are on the north edge. The ports, formats and registers are specified in the
 Pacaya-RPE interface.
@@ -104,55 +105,81 @@ queue holds 16 words, and descriptors wait at the port while it has no room.
 Scan
 ----
 
-The scan ports are ``scan_en``, ``test_mode``, ``scan_in[25:0]`` and
-``scan_out[25:0]``. Chains 0 to 9 belong to the top's logic, nine in the
-engine domain and one in the AHB domain. Chains ``10+4k`` to ``13+4k`` are
-those of slice ``u_slice<k>``. Each chain holds at most 600 flops. In shift mode
-``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz. With
-``test_mode`` high, ``rst_n`` drives the engine reset directly. Both inputs
-must be low in functional mode.
+The scan ports are ``scan_en``, ``test_mode``, ``scan_in[31:0]`` and
+``scan_out[31:0]``, for 32 chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops of
+   * - 0 to 10
+     - ``clk``
+     - the top's logic
+   * - 11
+     - ``hclk``
+     - the top's logic
+   * - ``12+5k`` to ``16+5k``
+     - ``clk``
+     - slice ``u_slice<k>`` (chains 12 to 31 in all)
+
+Each chain holds at most 600 flops, and each slice chain holds 555. In shift
+mode ``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz.
+With ``test_mode`` high, ``rst_n`` drives the engine reset directly. Both
+inputs must be low in functional mode.
 
 Hand-off views
 --------------
 
-The Makefile builds these views of each level from the routed databases.
+``make handoff`` runs the full sign-off of both levels and then copies these
+views from the final databases into ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 72
+   :widths: 10 12 30 48
 
    * - view
      - level
-     - file
+     - file in ``build/handoff``
+     - copied from
    * - GDS
      - ``pacaya_rpe``
+     - ``pacaya_rpe.gds``
      - ``build/flow/pacaya_rpe/results/ihp-sg13g2/pacaya_rpe/base/6_final.gds``
    * - GDS
      - ``rpe_slice``
-     - ``build/views/rpe_slice.gds``
+     - ``rpe_slice.gds``
+     - ``build/flow/rpe_slice/results/ihp-sg13g2/rpe_slice/repair/6_final.gds``
    * - LEF
      - ``rpe_slice``
+     - ``rpe_slice.lef``
      - ``build/views/rpe_slice.lef``
    * - Liberty
      - ``rpe_slice``
-     - ``build/views/rpe_slice_slow.lib``, ``build/views/rpe_slice_typ.lib``,
-       ``build/views/rpe_slice_fast.lib``
-   * - LEF
-     - ``pacaya_rpe``
-     -
-   * - Liberty
-     - ``pacaya_rpe``
-     -
+     - ``rpe_slice_slow.lib``, ``rpe_slice_typ.lib``, ``rpe_slice_fast.lib``
+     - ``build/views``
    * - netlist
-     - both
-     -
-   * - SPEF
-     - both
-     -
-   * - SDC
      - ``pacaya_rpe``
-     - ``constraints/pacaya_rpe.sdc`` (func),
-       ``constraints/pacaya_rpe_shift.sdc`` (shift)
+     - ``pacaya_rpe.v``
+     - ``6_final.v`` beside the top's GDS
+   * - netlist
+     - ``rpe_slice``
+     - ``rpe_slice.v``
+     - ``6_final.v`` beside the slice's GDS
+   * - SPEF
+     - ``pacaya_rpe``
+     - ``pacaya_rpe.spef``
+     - ``6_final.spef`` beside the top's GDS
+   * - SPEF
+     - ``rpe_slice``
+     - ``rpe_slice.spef``
+     - ``6_final.spef`` beside the slice's GDS
+   * - SDC
+     - both
+     - ``pacaya_rpe.sdc``, ``rpe_slice.sdc`` (func),
+       ``pacaya_rpe_shift.sdc``, ``rpe_slice_shift.sdc`` (shift)
+     - ``constraints``
 
 The GDS of both levels is delivered before and after the late change, which is
 described in the Pacaya-RPE specification, section Late change.

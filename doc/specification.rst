@@ -12,7 +12,9 @@ interface and is not repeated here, including the descriptor format (section
 Descriptor) and the status word (section Status word).
 
 Figures marked as first estimates were derived before the first synthesis.
-The flow replaces them with measured figures as it reaches each stage.
+Where the flow or the testbench has measured a figure, the measured value
+stands beside the estimate with the run record that gives it (R01 to R05 in
+Runs) or the settings whose comment derives it.
 
 Data flow
 ---------
@@ -78,8 +80,13 @@ Units
      - 2,500
 
 The top's logic is planned at 17,000 cells and the block at about 77,000
-placed cells. SRAMs, clock gates and synchronizers are instantiated only
-through the wrappers ``rpe_sram_2p``, ``rpe_clock_gate``, ``rpe_sync`` and
+placed cells (first estimates). The first synthesis gave 15,140 cells for the
+slice at ``OUT_DEPTH`` 12 (13,935 logic cells) and 31,404 logic cells for the
+top's own logic, 40,166 with buffers and ties (R01). The ingress and the
+egress take most of the top, 13,605 and 8,383 cells.
+
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers ``rpe_sram_2p``, ``rpe_clock_gate``, ``rpe_sync`` and
 ``rpe_reset_sync``. Every output of the top and of the slice comes from a
 register, and no input reaches an output without passing a register. The
 top's valid/ready ports have a two-entry skid buffer at the boundary, except
@@ -184,7 +191,7 @@ identity coefficients.
 Staging buffer
 ~~~~~~~~~~~~~~
 
-The staging buffer has ``OUT_DEPTH`` entries, set in ``rpe_pkg`` (8, legal
+The staging buffer has ``OUT_DEPTH`` entries, set in ``rpe_pkg`` (12, legal
 range 4 to 12). An entry holds out0, out1 and ``res_err`` of one read, and
 each entry's registers are clocked through an ``rpe_clock_gate`` enabled by
 the entry's write. The head of the buffer is the result register that drives
@@ -195,7 +202,18 @@ an entry have been popped. The buffer therefore cannot overflow, and the
 command port has no back-pressure.
 
 The slice is laid out at one depth, chosen at the first synthesis, and its
-scan chains and outline are sized for that depth.
+scan chains and outline are sized for that depth. The slice had 13,146 cells
+at a depth of 8 and 15,140 at 12 (R01). The depth is 12 because that count is
+nearest the 15,000 planned.
+
+Clock tree
+~~~~~~~~~~
+
+The SRAM clock pins are not on the register tree. A short branch of their own
+feeds them from the clock port, so at the slow corner they are clocked 1.01 ns
+after the port against a register mean of 2.03 ns (R05). The early SRAM clock
+leaves 2.0 ns of slack on the SRAM read path and 0.34 ns of hold on the SRAM
+inputs.
 
 Descriptors and units
 ---------------------
@@ -241,11 +259,19 @@ falls in an idle slot costs nothing, and any other drain read holds the
 ingress for one cycle. With strips sent one after another the idle slots are
 65 cycles apart, so at most two of them fall inside a drain. A sustained unit
 therefore costs 520 + 62 = 582 cycles, 18 below the 600 allowed. A read that
-misses an idle slot adds one cycle, so the cost is at most 584 cycles.
+misses an idle slot adds one cycle, so a unit in steady state costs at most
+584 cycles.
+
+The testbench measures 590 cycles per 8+2 generate unit (R04). This exceeds
+the 582 of the budget because only one strip's idle slot falls in a cycle
+where a drain read may issue, and because the testbench's figure spans from
+the first beat of the first unit to the last result beat of the last, which
+includes the pipeline fill.
 
 The bound covers 8+2 generate units and 8+2 rebuilds, which bring eight
-strips. A verify unit brings ten strips (650 ingress beats, at least 712
-cycles) and is reported on its own.
+strips (593 cycles measured for a rebuild, R04). A verify unit brings ten
+strips (650 ingress beats, at least 712 cycles, 723 measured in R04) and is
+reported on its own.
 
 The staging depth changes when drain reads issue but not how many slots they
 take, so the throughput is the same at 4 and at 12 entries. The descriptor
@@ -255,7 +281,7 @@ of a unit use 27 cycles of the port and it stays ahead of the strips.
 The workload run of the testbench reports the mean cycles per 8+2 generate
 unit over at least eight consecutive units, drains included, as
 ``FIGURE unit_cycles``. The throughput script ``tests/throughput.py`` repeats
-the run at depths 4, 8 and 12.
+the run at depths 4, 8 and 12, and gives 590 cycles at each (R04).
 
 Drain latency
 -------------
@@ -295,7 +321,8 @@ limit of 12.
      - first result beat on ``m_axis_*``
 
 The workload run reports the worst uncontended drain as
-``FIGURE drain_latency``.
+``FIGURE drain_latency``. The testbench measures 11 cycles (R04), one inside
+the limit.
 
 Clocks, resets and modes
 ------------------------
@@ -402,22 +429,23 @@ a synchronizer. They are stitched after placement, so the RTL ties
      - value
      - chains
    * - ``SLICE_CHAINS``
-     - 4
+     - 5
      - of each slice, engine domain
    * - ``TOP_CLK_CHAINS``
-     - 9
+     - 11
      - of the top's logic, engine domain
    * - ``TOP_HCLK_CHAINS``
      - 1
      - of the top's logic, AHB domain
    * - ``TOP_CHAINS``
-     - 26
+     - 32
      - at the top's scan ports, the slices' included
 
-At eight staging entries a slice is estimated at about 1,950 to 2,250 flops
-(first estimate), which four chains of 600 hold. Each entry adds 129 flops, so
-a depth of 12 would need a fifth chain. The top's logic has about 5,000 scan
-flops (first estimate) for 6,000 places in its ten chains.
+At eight staging entries a slice was first estimated at about 1,950 to 2,250
+flops, which four chains of 600 hold. Each entry adds 129 flops, and at the
+chosen depth of 12 the slice has 2,775 flops (R01). They need a fifth chain,
+so the slice has five chains of 555 (R02). The top's logic was first
+estimated at about 5,000 scan flops and has 6,283 (R01) in its 12 chains.
 
 Floorplan
 ---------
@@ -426,8 +454,10 @@ Die
 ~~~
 
 The die is a rectangle about 1.3 times wider than tall, first estimated at
-2,500 x 1,920 um and fixed at RTL freeze. The slices stand in two columns of
-two. The west column holds ``u_slice0`` (south) and ``u_slice1`` (north) in
+2,500 x 1,920 um. It is fixed at 2,688.00 x 2,067.66 um (ratio 1.30), as
+derived in the comment of the top's floorplan settings
+(``flow/pacaya_rpe/config.mk``). The slices stand in two columns of two. The
+west column holds ``u_slice0`` (south) and ``u_slice1`` (north) in
 orientation R0, and the east column holds ``u_slice2`` and ``u_slice3`` in MY,
 so the pins of all four slices face the spine between the columns. The top's
 logic fills the spine and a band along the south edge, where the streams, the
@@ -438,7 +468,7 @@ descriptor port and the status port leave the block.
    +---------------------------------------------------------------+
    | u_slice1 (R0)             |       |             u_slice3 (MY) |
    | SRAM column | logic  pins | spine | pins  logic | SRAM column |
-   |------ channel <= 40 um    |       |    channel <= 40 um ------|
+   |------ channel 20 um       |       |       channel 20 um ------|
    | u_slice0 (R0)             |       |             u_slice2 (MY) |
    | SRAM column | logic  pins |       | pins  logic | SRAM column |
    +---------------------------------------------------------------+
@@ -449,44 +479,56 @@ descriptor port and the status port leave the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 16 16 16 52
 
    * - dimension
-     - size (um)
-     - made of
+     - first estimate (um)
+     - fixed (um)
+     - made of, as fixed
    * - width
      - 2,500
-     - two slice columns (2 x 1,080), the spine (about 300), about 20 at the
+     - 2,688.00
+     - two slice columns (2 x 1,115.04), the spine (438), about 10 at the
        west and east edges
    * - height
      - 1,920
-     - two slices (2 x 870), the channel between them (about 35, at most 40),
-       the south band (about 145)
+     - 2,067.66
+     - two slices (2 x 892.08), the channel between them (20, at most 40),
+       the south band (241), about 10 at the north and south edges
    * - spine
      - 300 x 1,775
-     - about 532,000 um2 of rows
+     - 438 x 1,804
+     - rows between the slice columns
    * - south band
      - 2,460 x 145
-     - about 357,000 um2 of rows
+     - 2,668 x 241
+     - rows below the slices across the core
 
-The top's area is estimated from its flop count rather than its cell count,
-because most of its cells are the wide registers of the stream skid buffers,
-the eight ingress contexts and the egress residue. About 5,000 scan flops at
-63.5 um2 (``sg13g2_sdfrbpq_1``) take 317,500 um2, which is 36% of the 889,000
-um2 of rows in the spine and band and leaves the rest for the combinational
-logic and the buffers of the wires across the spine. All these figures are
-first estimates.
+The top's area was first estimated from its flop count rather than its cell
+count, because most of its cells are the wide registers of the stream skid
+buffers, the eight ingress contexts and the egress residue. About 5,000 scan
+flops at 63.5 um2 (``sg13g2_sdfrbpq_1``) take 317,500 um2, which is 36% of the
+889,000 um2 of rows in the first estimate of the spine and band.
+
+The first synthesis gave the top's own logic 1.85 times its planned cells
+(see `Units`_). Its scan-replaced cells take 673,100 um2, and the buffers of
+placement bring them to about 770,000 um2. The wide realigners and the slices'
+buses need these cells at 55% of the rows or less to route, so the spine and
+the south band were widened to 438 um and 241 um. The top's floorplan
+settings derive the outline from these figures in their comment.
 
 Slice
 ~~~~~
 
-The slice master is first estimated at 1,080 x 870 um. Its four SRAMs stand
-in a column on the side away from its pins. From bottom to top the column is
+The slice master was first estimated at 1,080 x 870 um and is built at
+1,115.04 x 892.08 um (R02). Its four SRAMs stand in a column on the side away
+from its pins. From bottom to top the column is
 P_lo (MX, pins up), band A, Q_lo (R0, pins down), P_hi (MX, pins up), band B
 and Q_hi (R0, pins down). P and Q of the same byte lanes face each other across
 a band, bit ``i`` above bit ``i``, and each lane's capture flops, forwarding,
 merge and hold delay cells sit in the band under its SRAM pins. A band is
-about 100 um tall between the SRAM edges, and the SRAM halo is at most 10 um.
+about 100 um tall between the SRAM edges (101.17 um as built, R02), and the
+SRAM halo is at most 10 um (10 um as built).
 The logic column on the pin side holds the command registers, the control, the
 rebuild multiply and the staging buffer, with free rows kept near the C3 logic
 for the late change. All signal pins are on that edge, on Metal3 and Metal5.
@@ -496,7 +538,7 @@ for the late change. All signal pins are on that edge, on Metal3 and Metal5.
    :widths: 40 20 40
 
    * - item
-     - size
+     - first estimate
      - made of
    * - SRAM column width
      - 722.8 um
@@ -521,6 +563,11 @@ for the late change. All signal pins are on that edge, on Metal3 and Metal5.
 Slice utilization is the standard-cell area of the scan-replaced netlist over
 the core less the SRAMs and their halos, and it is 56% at the floorplan. The
 outline is set from the first synthesis by this rule and fixed at RTL freeze.
+As built, the scan-replaced netlist at ``OUT_DEPTH`` 12 has 307,058 um2 of
+standard cells over 548,394 um2 of core less the SRAMs and halos, which is
+56.0% at the floorplan (R02). The comment of the slice's floorplan settings
+(``flow/rpe_slice/config.mk``) derives the outline of 1,115.04 x 892.08 um
+from these figures and from the 1.3 ratio of the top.
 The floorplan check script ``scripts/checks/floorplan_check.py`` measures the
 utilization, halos, pin edges, macro orientations, channel widths, chains and
 routing layers of the placed design.
@@ -530,14 +577,16 @@ Slice port budgets
 
 The slice's port budgets are derived from the top's floorplan. The command
 registers and the gather registers of the top sit in the spine, and the slice
-pins face it. A path from a top register to a slice pin has about 0.5 ns of
-clock-to-output and up to about 1,000 um of buffered wire across the spine at
-about 0.12 ns per 100 um at the slow corner, 1.7 ns in all. The input budget of
-4.5 ns leaves 2.8 ns over this for the skew between the two levels' clock
-trees and for detours. A result path has the same 1.2 ns of wire before the
-gather register, and the output budget of 4.0 ns leaves 2.8 ns less that
-register's setup. The top drives ``res_ready`` from its own registers, so it
-has the budget of the command inputs. The minimum of 0 makes the slice meet
+pins face it. A path from a top register to the farthest slice pin has about
+0.5 ns of clock-to-output and about 1,100 um of buffered wire (900 um along
+the slice stack from the middle of the spine and about 220 um across the
+438 um spine). With its repeaters and the fan-out to four slices the wire
+takes about 1.6 ns at the slow corner. The input budget of 4.5 ns leaves
+2.4 ns over this for the skew between the two levels' clock trees and for
+detours. A result path has the same wire before the gather register, and the
+output budget of 4.0 ns leaves 2.4 ns less that register's setup. The top
+drives ``res_ready`` from its own registers, so it has the budget of the
+command inputs. The minimum of 0 makes the slice meet
 hold at its ports without help from the wire. Because the pins face the spine
 in both orientations, the budgets hold for all four placements.
 
@@ -600,6 +649,15 @@ add, so each level has half. The top's analysis feeds the grid where the
 chip's mesh meets it, at the ends of the horizontal TopMetal2 straps on the
 west and east edges, not over each strap. The DC current of each grid
 segment is held to the DCCURRENTDENSITY limits of the technology LEF.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d05d71f. A later change to the RTL needs a reason
+from a report, a review or a failing test. The outline of the top is fixed at
+2,688.00 x 2,067.66 um (5,557,870 um2) in ``flow/pacaya_rpe/config.mk``,
+whose comment derives it from the slice outline at 56% utilization and the
+top's own cells (see `Die`_).
 
 Late change
 -----------

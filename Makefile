@@ -3,7 +3,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(THREADS)
 SLICE_CONFIG = $(CURDIR)/flow/rpe_slice/config.mk
 TOP_CONFIG = $(CURDIR)/flow/pacaya_rpe/config.mk
 SLICE_WORK = $(CURDIR)/build/flow/rpe_slice
-TOP_WORK = $(CURDIR)/build/flow/pacaya_rpe
+TOP_WORK = $(CURDIR)/build/flow/pacaya_rpe_final
 CI_WORK = $(CURDIR)/build/flow/ci
 TOP_SYNTH_WORK = $(CURDIR)/build/flow/ci_top
 SLICE_FINAL = $(SLICE_WORK)/results/ihp-sg13g2/rpe_slice/repair

@@ -26,16 +26,40 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "hclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "hclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pacaya_rpe_tb",
-    "files": ["tb/pacaya_rpe_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases/drains.hex"],
+    "files": [
+      "tb/pacaya_rpe_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/drains.hex"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -53,9 +77,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/raid6.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "rpe_slice"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "rpe_slice"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/pacaya_rpe/config.mk", "sdc": ["constraints/pacaya_rpe.sdc"]},
-  "goal": {"figure": "bench_unit_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pacaya_rpe/config.mk",
+    "sdc": [
+      "constraints/pacaya_rpe.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_unit_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -9,8 +9,8 @@ COMMON_FLOW_DIR = $(PROJECT_DIR)/flow/common
 export NUM_CORES ?= 8
 
 # slice views from its own flow
-# the slice routes nothing on TopMetal1, where it has only its supply straps, so the top's copy of the
-# abstract leaves that layer free between the straps
+# the top's copy of the abstract leaves TopMetal1 free between the slice's supply straps and blocks
+# the lower layers over the whole outline
 SLICE_VIEWS ?= $(PROJECT_DIR)/build/views
 export ADDITIONAL_LEFS = $(WORK_HOME)/rpe_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/rpe_slice_typ.lib

@@ -55,6 +55,15 @@ router's count. The record of each run follows the table.
      - 0
      - 0
      - 21,883 cells, 392,564 um2 of cells, die 994,705 um2
+   * - `R06 top to GDS and sign-off`_
+     - pacaya_rpe
+     - GDS, full sign-off: fails slack, clocks, electrical, structure, crossings
+     - -0.627
+     - -20.72
+     - -0.080
+     - 0
+     - 0
+     - die 2,688.00 x 2,067.66 um
    * - `R04 bench and mutants`_
      - both
      - RTL bench, coverage, mutants
@@ -217,3 +226,70 @@ mW on the workload, and the worst DC current is 0.447 of the LEF limit
 flushed all five chains of 555 flops in the final netlist. The summary is in
 ``rpe_slice_signoff.txt``, the stages in ``rpe_slice_route.txt``, the picture
 in ``rpe_slice_routed.png``. The fast-corner hold slack of 0.047 ns is thin.
+
+R06 top to GDS and sign-off
+---------------------------
+
+A first route of the top, on the floorplan of R03, overflowed (12,816 after
+three iterations, ``pacaya_rpe_route.txt``). The junction of the south band
+and the spine held the realigners and their stream pins at 65.5% of the
+rows, and about 150 nets pushed out of it crossed the slices, whose abstract
+blocked TopMetal1 as well although the slice has only its supply straps
+there. One run took all the fixes: the die grew to 2,688.00 x 2,067.66 um
+(band 240.82 um, spine 437.76 um, 51.3% of the rows at placement), the top's
+copy of the abstract leaves TopMetal1 free between the straps, the layer
+adjustments became Metal2 0.4, Metal3 0.35, Metal4 0.15, Metal5 0.1,
+TopMetal1 0.15, and the ingress pins moved west of the spine and the egress
+pins east. Global routing then ended with no overflow.
+
+The final top run used the flow of commit eda2cdc, the RTL of d05d71f and the
+views of the repaired slice (R05), 8 threads, 74 minutes in all, 57 of them
+in detailed routing::
+
+  Total          1438337        499151           34.70%             0 /  0 /  0
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO ANT-0002] Found 0 net violations.
+  finish report_wns  wns max -0.20
+
+The full sign-off on that database (``signoff run signoff/pacaya_rpe.toml
+--record``) passed lock, design, size, bench, coverage, mutants, gatesim,
+equiv, rtl, placement, antenna, grid, macros, routing, lvs, power, ir,
+corners, parasitics, sdc, constrained and exceptions. It failed::
+
+  FAIL  slack        29 of 42 items passed
+        fail setup/func/slow_1p08V_125C: -0.62693 ns, u_ingress.u_input_skid.out_data[259]$_DFFE_PP_/Q to u_ingress.rb_data[27]$_DFFE_PP_/D; 151 of 12928 endpoints miss, by 20.72 ns in all
+        fail hold/func/slow_1p08V_125C: -0.07966 ns, u_slice1/res_data[58] to u_seq.gb_data[122]$_DFF_P_/D; 7 of 12905 endpoints miss
+        fail hold/func/fast_1p32V_m40C: -0.059037 ns, u_seq.gb_data[114]$_DFF_P_/Q to u_egress.item_data[114]$_DFFE_PP_/D; 27 of 12905 endpoints miss
+        fail output_hold/func/slow_1p08V_125C: -0.087916 ns, u_slice1/scan_out[4] to scan_out[21]
+  FAIL  clocks       slew/func/typ_1p20V_25C: 325.92 ps (at most 150), u_seq.gb_data[140]$_DFF_P_/CLK; 6 of 6265 pins over
+  FAIL  electrical   capacitance/func/slow_1p08V_125C: 4 pins over; worst u_egress.item_data[95]$_DFFE_PP_/Q 380.3 fF (at most 300)
+  FAIL  structure    constant_output: 26 constant outputs not listed (hrdata bits that are zero in every register)
+  FAIL  crossings    the event acknowledge synchronizers are cleared by the crossing reset, which the entry does not name
+
+The last two were configuration. The 26 outputs (status bits 31:17 and the
+read-data bits that are zero in every register) are now allowed with their
+reason, and the crossing entry names the crossing-reset registers that clear
+the synchronizers; ``signoff run --only structure,crossings`` then passed
+both on the same database. The kit's DRC deck, with its extra rules, had not
+finished when this record was written, so the top's drc, levels and verdict
+are still open.
+
+Flat timing across both levels (``scripts/timing/flat_sta.py`` on both
+levels' sign-off netlists and SPEF) agreed with the top's setup figure
+(-0.627 ns) and found the slice's ``res_valid`` output budget missed by 1.48
+to 1.61 ns at the slow corner in all four placements: the gather logic that
+follows ``res_valid`` in the top uses more than the 3.5 ns the budget leaves
+it. ``scripts/sim/scan_flush.py`` flushed all 32 chains of the two final
+netlists (chains of at most 561 in the top and 555 in the slices).
+
+The setup misses are the ingress repacking select from the input skid
+buffer's 256-bit output to the repacked beat, whose drivers reach 0.8 ns of
+slew; the top's clock tree, balanced against the slices' 1.77 ns of clock pin
+latency in their views, gives 3.6 ns of insertion at the slow corner. The hold
+misses sit on the gather registers between the slices and the egress, and the
+six slow clock pins are gather registers at the end of long tree branches.
+The static IR drop was 0.67% on VDD and 0.65% on VSS against the top's 1.5%
+(0.93% with the slice's 0.26%, against 3%), fed at the ends of the TopMetal2
+straps on the west and east edges. The fix
+that follows is a repair stage on the routed top, as on the slice (R05), and
+a pipeline register in the ingress select if that does not close setup.

@@ -127,7 +127,7 @@ reason = "each domain's stretched crossing-reset indicator enters the other doma
 scheme = "synchroniser"
 from = ["u_regs.request_toggle", "u_regs.u_engine.acknowledge_toggle", "u_regs.u_engine.event_toggle", "u_regs.g_event[*].u_event.u_sync.stage"]
 stages = 3
-gated_by = ["u_regs.bus_clear", "u_regs.engine_clear"]
+gated_by = ["u_regs.bus_clear", "u_regs.engine_clear", "u_regs.u_bus_reset.reset_out", "u_regs.u_bus_reset.u_sync.stage[1]", "u_regs.u_engine_reset.reset_out", "u_regs.u_engine_reset.u_sync.stage[1]"]
 reason = "request, acknowledge and event toggles, each through three flops that the crossing reset clears synchronously"
 
 [[crossing]]
@@ -147,3 +147,8 @@ reason = "the read word is held until the acknowledge toggle, and hrdata takes i
 what = "unread_input"
 names = ["hburst", "hprot", "htrans[0]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "burst type, protection and the sequential/non-sequential distinction do not change a register access, and every register is 16 bits wide except the read-only ID"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[16]", "hrdata[17]", "hrdata[18]", "hrdata[19]", "hrdata[21]", "hrdata[23]", "hrdata[24]", "hrdata[26]", "hrdata[27]", "hrdata[29]", "hrdata[31]", "sts_data[17]", "sts_data[18]", "sts_data[19]", "sts_data[20]", "sts_data[21]", "sts_data[22]", "sts_data[23]", "sts_data[24]", "sts_data[25]", "sts_data[26]", "sts_data[27]", "sts_data[28]", "sts_data[29]", "sts_data[30]", "sts_data[31]"]
+reason = "status word bits 31:17 are zero by the format, and these read-data bits are zero in every register, the ID included"

@@ -9,7 +9,7 @@ second 256-bit stream. It is built in IHP SG13G2 at 133 MHz as four placements
 of one hardened parity slice (`rpe_slice`, four two-port SRAMs each) inside the
 top `pacaya_rpe`.
 
-![placed top](runs/pacaya_rpe_placed.png)
+![routed top](runs/pacaya_rpe_routed.png)
 
 The design is specified in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, and the review of its plan in `doc/design_review.rst`.
@@ -17,9 +17,12 @@ The design is specified in `doc/specification.rst`, its ports and registers in
 
 ## Status
 
-The design is **not signed off**. The RTL is complete and passes its bench;
-both levels are placed at 7.5 ns. Clock tree, routing, GDS and the full
-sign-off runs are still open (see `signoff/pending`).
+The design is **not signed off**. `rpe_slice` signs off (SIGNOFF PASS, run
+R05). `pacaya_rpe` is routed to GDS with no router, antenna or LVS fault, but
+its sign-off fails on setup and hold slack, clock-pin slew, four capacitance
+limits and two configuration items (run R06). RTL freeze is at commit d05d71f.
+The open items, with their figures, are in `signoff/pending`. The late change
+(verify nonzero detection) has not been started.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -27,16 +30,21 @@ sign-off runs are still open (see `signoff/pending`).
 | drain latency, uncontended | at most 12 cycles | 11 | R04 |
 | throughput at OUT_DEPTH 4, 8, 12 | unchanged | 590, 590, 590 | R04 |
 | slice utilization at floorplan | 56% | 56.0% | R02 |
-| slice placed WNS, slow corner | -0.375 ns or better | +0.505 ns | R02 |
-| top placed WNS, slow corner | -0.375 ns or better | -0.111 ns | R03 |
-| die ratio | about 1.3 | 2,617.92 x 2,014.74 um, 1.30 | R03 |
-| channels between stacked slices | at most 40 um | 20 um | R03 |
+| slice setup / hold slack, all corners and modes | 0 or more | +0.215 / +0.047 ns | R05 |
+| top setup / hold slack, all corners and modes | 0 or more | -0.627 / -0.080 ns | R06 |
+| slice IR drop | 1.5% | 0.26% | R05 |
+| top IR drop | 1.5% | 0.67% (VDD), 0.65% (VSS) | R06 |
+| slice DRC, LVS | clean | clean | R05 |
+| top LVS, router DRC, antennas | clean | clean | R06 |
+| die outline, ratio about 1.3 | fixed at RTL freeze | 2,688.00 x 2,067.66 um, 1.30 | R06 |
+| channels between stacked slices | at most 40 um | 20 um | R03, R06 |
 | slice cells | about 15,000 | 15,140 (13,935 logic) | R01 |
 | top's own cells | about 17,000 | 40,166 (31,404 logic) | R01 |
-| line and branch coverage | 90% | 100% and 99.3% | R04 |
+| line and branch coverage | 90% | 100% and 99.4% | R04 |
 
-The runs are recorded in `runs/index.rst`; their figures come from the commit
-named in each record.
+The runs are recorded in `runs/index.rst`; the figures come from the commit
+named in each record, and `runs/signoff.csv` holds those of the last full
+sign-off runs.
 
 ## Layout
 
@@ -69,8 +77,15 @@ lock,design,bench,coverage,mutants` at both levels, the slice flow through globa
 placement with its constraint, placement, supply and floorplan checks, and
 `signoff run --early` at both levels.
 
-Other targets: `make slice-place`, `make slice-views`, `make top-place`,
-`make throughput`, `make cases`.
+`make signoff` rebuilds both levels from the sources to GDS (slice, its
+repair stage on the routed layout, its views, then the top), runs `signoff`
+on each, and runs the own checks (`make own-checks`): the four-state reset
+check, the scan flush of every chain, flat timing across both levels, the DC
+current density of every supply segment and the floorplan targets. `make
+handoff` copies the hand-off views into `build/handoff`: the GDS of both
+levels, the slice's LEF and Liberty, both netlists and SPEF, and the SDCs.
+The top's own LEF and Liberty are not built yet. Other targets: `make
+slice-place`, `make top-place`, `make throughput`, `make cases`.
 
 ## Surviving mutants
 

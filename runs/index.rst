@@ -290,6 +290,7 @@ misses sit on the gather registers between the slices and the egress, and the
 six slow clock pins are gather registers at the end of long tree branches.
 The static IR drop was 0.67% on VDD and 0.65% on VSS against the top's 1.5%
 (0.93% with the slice's 0.26%, against 3%), fed at the ends of the TopMetal2
-straps on the west and east edges. The fix
+straps on the west and east edges, and the worst DC current of any supply
+segment was 0.516 of the LEF limit (``scripts/power/current_density.py``). The fix
 that follows is a repair stage on the routed top, as on the slice (R05), and
 a pipeline register in the ingress select if that does not close setup.

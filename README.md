@@ -18,9 +18,9 @@ The design is specified in `doc/specification.rst`, its ports and registers in
 ## Status
 
 The design is **not signed off**. `rpe_slice` signs off (SIGNOFF PASS, run
-R05). `pacaya_rpe` is routed to GDS with no router, antenna or LVS fault, but
-its sign-off fails on setup and hold slack, clock-pin slew, four capacitance
-limits and two configuration items (run R06). RTL freeze is at commit d05d71f.
+R05). `pacaya_rpe` is routed to GDS and passes DRC, LVS, antennas and IR drop,
+but its sign-off fails on setup and hold slack, clock-pin slew and four
+capacitance limits (run R06). RTL freeze is at commit d05d71f.
 The open items, with their figures, are in `signoff/pending`. The late change
 (verify nonzero detection) has not been started.
 
@@ -35,7 +35,7 @@ The open items, with their figures, are in `signoff/pending`. The late change
 | slice IR drop | 1.5% | 0.26% | R05 |
 | top IR drop | 1.5% | 0.67% (VDD), 0.65% (VSS) | R06 |
 | slice DRC, LVS | clean | clean | R05 |
-| top LVS, router DRC, antennas | clean | clean | R06 |
+| top DRC, LVS, antennas | clean | clean | R06 |
 | die outline, ratio about 1.3 | fixed at RTL freeze | 2,688.00 x 2,067.66 um, 1.30 | R06 |
 | channels between stacked slices | at most 40 um | 20 um | R03, R06 |
 | slice cells | about 15,000 | 15,140 (13,935 logic) | R01 |

@@ -7,10 +7,10 @@ TOP_WORK = $(CURDIR)/build/flow/pacaya_rpe_final
 CI_WORK = $(CURDIR)/build/flow/ci
 TOP_SYNTH_WORK = $(CURDIR)/build/flow/ci_top
 SLICE_FINAL = $(SLICE_WORK)/results/ihp-sg13g2/rpe_slice/repair
-TOP_FINAL = $(TOP_WORK)/results/ihp-sg13g2/pacaya_rpe/base
+TOP_FINAL = $(TOP_WORK)/results/ihp-sg13g2/pacaya_rpe/repair
 
 .PHONY: ci model-test bench early cases throughput ci-place top-synth \
-	slice-place slice-gds slice-views top-place top-gds signoff own-checks handoff clean
+	slice-place slice-gds slice-views top-place top-gds top-views signoff own-checks handoff clean
 
 # the test command of the continuous integration
 ci: model-test bench ci-place early
@@ -35,7 +35,7 @@ ci-place:
 	WORK_HOME=$(CI_WORK) NUM_CORES=$(THREADS) flow/ci_place.sh
 
 top-synth: ci-place
-	flow/rpe_slice/views.sh $(CI_WORK)
+	flow/common/views.sh rpe_slice $(CI_WORK)
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_SYNTH_WORK) synth
 
 early: ci-place top-synth
@@ -48,16 +48,20 @@ slice-place:
 # clock tree, routing and GDS, then the repair stage on the routed layout
 slice-gds:
 	$(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) finish
-	THREADS=$(THREADS) flow/rpe_slice/repair_routed.sh $(SLICE_WORK)
+	THREADS=$(THREADS) flow/common/repair_routed.sh rpe_slice $(SLICE_WORK)
 
 slice-views: slice-gds
-	flow/rpe_slice/views.sh $(SLICE_WORK)
+	flow/common/views.sh rpe_slice $(SLICE_WORK)
 
 top-place: slice-views
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) place
 
 top-gds: slice-views
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) finish
+	THREADS=$(THREADS) flow/common/repair_routed.sh pacaya_rpe $(TOP_WORK)
+
+top-views: top-gds
+	flow/common/views.sh pacaya_rpe $(TOP_WORK)
 
 # every level from its sources to GDS, the sign-off of each, and the own checks
 signoff: top-gds
@@ -77,11 +81,12 @@ own-checks:
 	python3 scripts/checks/floorplan_check.py --config $(TOP_CONFIG) --results $(TOP_FINAL)
 
 # hand-off views for chip integration
-handoff: signoff
+handoff: signoff top-views
 	mkdir -p build/handoff
 	cp $(SLICE_FINAL)/6_final.gds build/handoff/rpe_slice.gds
 	cp $(TOP_FINAL)/6_final.gds build/handoff/pacaya_rpe.gds
 	cp build/views/rpe_slice.lef build/views/rpe_slice_*.lib build/handoff/
+	cp build/views/pacaya_rpe.lef build/views/pacaya_rpe_*.lib build/handoff/
 	cp $(SLICE_FINAL)/6_final.v build/handoff/rpe_slice.v
 	cp $(TOP_FINAL)/6_final.v build/handoff/pacaya_rpe.v
 	cp $(SLICE_FINAL)/6_final.spef build/handoff/rpe_slice.spef

@@ -19,6 +19,9 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports scan_en]
 # test_mode is held high for as long as the tester runs, so rst_n reaches the engine registers directly
 set_case_analysis 1 [get_ports test_mode]
+# the tester holds rst_n high while it shifts, since a reset would clear the chains. with test_mode
+# high it reaches every engine register of the top and the slices directly, so it is a constant here
+set_case_analysis 1 [get_ports rst_n]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -62,10 +65,6 @@ set_output_delay {*}$bus -min 0.0 [get_ports {hrdata* hreadyout hresp irq}]
 # engine reset
 # the delay only gives rst_n a clock to count from
 set_input_delay {*}$engine 0.0 [get_ports rst_n]
-# rst_n is asserted asynchronously and, with test_mode high, reaches every engine register directly, so its arrival is bounded to one functional engine cycle
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
-# the tester holds rst_n while it shifts, so no hold applies
-set_false_path -hold -from [get_ports rst_n]
 
 # clock domain crossings
 # clk and hclk are asynchronous and no chain mixes them. every functional crossing passes a

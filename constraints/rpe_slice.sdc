@@ -28,7 +28,11 @@ set_load 0.020 [all_outputs]
 # which takes about 1.6 ns at the slow corner with its repeaters and the fan-out to four slices.
 # with 0.5 ns of clock-to-output, the 4.5 ns input budget leaves 2.4 ns to the top and 2.8 ns to
 # the slice, whose input registers sit at the pins. the 4.0 ns output budget gives the slice 3.3 ns
-# from its result register and the top 2.4 ns beyond the wire for its setup.
+# from its result register and the top 2.4 ns beyond the wire for its setup. res_valid is the
+# exception: the top joins the four slices' valids from both columns into the enable of the gather
+# clock gate, whose clock comes about 1.1 ns ahead of the leaves, and flat timing of the routed
+# design showed that path taking up to 5.6 ns. res_valid leaves the staging buffer's valid register
+# within 1 ns, so it gets 6.0 ns outside and 1.3 ns inside.
 # every port is driven from a register on the other side, so the minimum delays are zero.
 set outside [at_mean_arrival clk]
 
@@ -37,8 +41,10 @@ set_input_delay {*}$outside -max 4.5 [get_ports {cmd_* res_ready}]
 set_input_delay {*}$outside -min 0.0 [get_ports {cmd_* res_ready}]
 
 # result port
-set_output_delay {*}$outside -max 4.0 [get_ports {res_valid res_data* res_err}]
-set_output_delay {*}$outside -min 0.0 [get_ports {res_valid res_data* res_err}]
+set_output_delay {*}$outside -max 4.0 [get_ports {res_data* res_err}]
+set_output_delay {*}$outside -min 0.0 [get_ports {res_data* res_err}]
+set_output_delay {*}$outside -max 6.0 [get_ports res_valid]
+set_output_delay {*}$outside -min 0.0 [get_ports res_valid]
 
 # reset
 # rst_n comes from the top's reset synchronizer, so its release is timed like a command input

@@ -586,7 +586,17 @@ takes about 1.6 ns at the slow corner. The input budget of 4.5 ns leaves
 detours. A result path has the same wire before the gather register, and the
 output budget of 4.0 ns leaves 2.4 ns less that register's setup. The top
 drives ``res_ready`` from its own registers, so it has the budget of the
-command inputs. The minimum of 0 makes the slice meet
+command inputs.
+
+``res_valid`` has a budget of its own. The top combines the valids of all
+four slices, from both columns, into the enable of the gather clock gate, and
+that gate sees its clock about 1.1 ns ahead of the leaf registers. Flat timing
+of the routed design (runs R06) found this path taking 5.5 to 5.6 ns after the
+slice pin, against the 4.0 ns first given. ``res_valid`` comes straight from
+the staging buffer's valid register, about 1 ns after the slice's clock, so
+its budget is 6.0 ns and the slice keeps 1.275 ns.
+
+The minimum of 0 makes the slice meet
 hold at its ports without help from the wire. Because the pins face the spine
 in both orientations, the budgets hold for all four placements.
 
@@ -610,16 +620,22 @@ in both orientations, the budgets hold for all four placements.
      - 4.5
      - 0
      - 2.775
-   * - ``res_valid``, ``res_data[63:0]``, ``res_err``
+   * - ``res_data[63:0]``, ``res_err``
      - out
      - 4.0
      - 0
      - 3.275
+   * - ``res_valid``
+     - out
+     - 6.0
+     - 0
+     - 1.275
 
 The time left in the slice is the clock period less the budget and the setup
-uncertainty. These values are first estimates until the placed top gives its
-path delays. Flat timing across both levels with extracted parasitics checks
-the actual paths.
+uncertainty. In shift mode the scan ports have 15 ns on each side and the
+other ports keep these budgets. Flat timing across both levels with extracted
+parasitics (``scripts/timing/flat_sta.py``) checks the actual paths against
+these budgets in all four placements.
 
 Power grid and IR drop
 ----------------------

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/pacaya_rpe_final/results/ihp-sg13g2/pacaya_rpe/base/1_2_yosys.v"
-odb = "build/flow/pacaya_rpe_final/results/ihp-sg13g2/pacaya_rpe/base/6_final.odb"
-gds = "build/flow/pacaya_rpe_final/results/ihp-sg13g2/pacaya_rpe/base/6_final.gds"
+odb = "build/flow/pacaya_rpe_final/results/ihp-sg13g2/pacaya_rpe/repair/6_final.odb"
+gds = "build/flow/pacaya_rpe_final/results/ihp-sg13g2/pacaya_rpe/repair/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

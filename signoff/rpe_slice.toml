@@ -34,9 +34,16 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
-name = ["clk", "rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*", "cmd_*", "res_ready", "res_valid", "res_data*", "res_err"]
+name = ["clk", "rst_n", "scan_en", "test_mode", "scan_in*", "scan_out*", "cmd_*", "res_ready", "res_data*", "res_err"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# res_valid feeds the top's gather clock gate from all four slices, so the top keeps 6.0 ns of it
+[[timing.port]]
+name = ["res_valid"]
+output_ns = [0.0, 6.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

@@ -1,22 +1,22 @@
-set platform $::env(PLATFORM_DIR)
-set sram $::env(SRAM_LIB)
 set results $::env(REPAIR_FROM)
 set out $::env(REPAIR_TO)
 set_thread_count $::env(NUM_CORES)
 
 define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow ${sram}_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast ${sram}_fast_1p32V_m55C.lib
+foreach lib $::env(REPAIR_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(REPAIR_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
 read_db $results/6_final.odb
-source $platform/setRC.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 # extracted wires, with the sign-off corners' 12% of capacitance either way
 read_spef -corner slow $::env(REPAIR_SPEF_SLOW)
 read_spef -corner fast $::env(REPAIR_SPEF_FAST)
 set ::clock_tree_built 1
-source $::env(SLICE_SDC)
+source $::env(REPAIR_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -25,12 +25,49 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-source [file join [file dirname [info script]] global_route.tcl]
+source $::env(REPAIR_ROUTE_TCL)
 global_route -start_incremental
 
-# nets between the bands detour around the SRAM column, so their routed wire is far longer than the
-# straight estimate that repair works from. each net whose routed slew passes 0.8 ns, or that breaks a
-# capacitance limit, gets a strong buffer beside its driver, and the driver keeps only a short stub
+# clock sinks far from their tree buffer
+# the tree builder hangs a few registers straight on an upper buffer of a gated tree, up to 1 mm
+# away, and their clock pins then see more slew than the limit. the far sinks of each such net get
+# a buffer of the tree's own kind at their centre, which also brings them to the leaves' depth.
+if {[info exists ::env(REPAIR_CLOCK_SLEW)]} {
+  set far {}
+  foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $::env(REPAIR_CLOCK_SLEW)} {
+      dict lappend far [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set count 0
+  dict for {name pins} $far {
+    set net [$block findNet $name]
+    set cell [[[$net getFirstOutput] getInst] getMaster]
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+    insert_buffer -buffer_cell [$cell getName] -load_pins $pins -location $location \
+      -buffer_name clkbuf_far_$count -net_name clknet_far_$count
+    set load [sta::sta_to_db_pin [lindex $pins 0]]
+    [$load getNet] setSigType CLOCK
+    utl::info FLW 922 "$name: [llength $pins] far clock sinks moved to clkbuf_far_$count"
+    incr count
+  }
+}
+
+# routed nets can run far longer than the straight estimate that repair works from (around the
+# SRAM column in the slice, across the spine and band at the top). each net whose routed slew
+# passes 0.8 ns, or that breaks a capacitance limit, gets a strong buffer beside its driver, and
+# the driver keeps only a short stub
 report_check_types -max_capacitance -violators > $out/capacitance_before.rpt
 set over_cap {}
 set report [open $out/capacitance_before.rpt]
@@ -80,6 +117,10 @@ utl::info FLW 921 "$count long nets buffered beside their drivers"
 repair_design -slew_margin 20 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.2 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # only new and resized cells move
 set kept {}

@@ -3,13 +3,28 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=${1:-$root/build/flow/rpe_slice}
-views=${2:-$root/build/views}
-results=$work/results/ihp-sg13g2/rpe_slice
+level=$1
+work=$2
+views=${3:-$root/build/views}
+results=$work/results/ihp-sg13g2/$level
 platform=$FLOW_HOME/platforms/ihp-sg13g2
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
 
-# the repaired or the plain routed slice with its extracted parasitics, else the placed one with estimates
+# macros of the level, one list per corner
+case $level in
+  rpe_slice)
+    sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+    slow_macros=${sram}_slow_1p08V_125C.lib
+    typ_macros=${sram}_typ_1p20V_25C.lib
+    fast_macros=${sram}_fast_1p32V_m55C.lib
+    ;;
+  pacaya_rpe)
+    slow_macros=$views/rpe_slice_slow.lib
+    typ_macros=$views/rpe_slice_typ.lib
+    fast_macros=$views/rpe_slice_fast.lib
+    ;;
+esac
+
+# the repaired or the plain routed level with its extracted parasitics, else the placed one with estimates
 odb=$results/base/3_place.odb
 spef=
 for variant in repair base; do
@@ -19,25 +34,25 @@ for variant in repair base; do
     break
   fi
 done
-[ -n "$spef" ] || echo "views.sh: no routed slice in $results, views from placement"
+[ -n "$spef" ] || echo "views.sh: no routed $level in $results, views from placement"
 mkdir -p "$views"
 
 for corner in slow typ fast; do
   case $corner in
     slow)
-      libs="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib"
+      libs="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $slow_macros"
       scale=1.12
       ;;
     typ)
-      libs="$platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib ${sram}_typ_1p20V_25C.lib"
+      libs="$platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $typ_macros"
       scale=1
       ;;
     fast)
-      libs="$platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib"
+      libs="$platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $fast_macros"
       scale=0.88
       ;;
   esac
-  settings=(VIEW_LIBS="$libs" VIEW_ODB="$odb" VIEW_SDC="$work/rpe_slice_flow.sdc" VIEW_DIR="$views"
+  settings=(VIEW_LIBS="$libs" VIEW_ODB="$odb" VIEW_SDC="$work/${level}_flow.sdc" VIEW_DIR="$views"
     VIEW_CORNER=$corner PLATFORM_DIR="$platform")
   [ "$corner" = typ ] && settings+=(VIEW_LEF=1)
 
@@ -50,4 +65,4 @@ for corner in slow typ fast; do
   env "${settings[@]}" openroad -no_init -threads 8 -exit "$root/flow/common/write_views.tcl" \
     > "$work/views_$corner.log" 2>&1
 done
-ls "$views"
+ls "$views"/$level*

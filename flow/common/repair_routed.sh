@@ -1,26 +1,26 @@
 #!/usr/bin/env bash
-# timing and slew repair on a routed level with extracted parasitics, as flow variant "repair"
+# timing and slew repair on a routed level with extracted parasitics, ending in flow variant "repair"
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 level=$1
-work=$2
+work=$(realpath "$2")
 views=${3:-$root/build/views}
 threads=${THREADS:-8}
-base=$work/results/ihp-sg13g2/$level/base
-repair=$work/results/ihp-sg13g2/$level/repair
+results=$work/results/ihp-sg13g2/$level
 platform=$FLOW_HOME/platforms/ihp-sg13g2
-mkdir -p "$repair" "$work/logs/ihp-sg13g2/$level/repair"
 
 # macros and settings of the level
-settings=(PLATFORM_DIR="$platform" REPAIR_FROM="$base" REPAIR_TO="$repair" NUM_CORES="$threads"
+settings=(PLATFORM_DIR="$platform" NUM_CORES="$threads"
   REPAIR_SDC="$work/${level}_flow.sdc" DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2")
 case $level in
   rpe_slice)
     sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
     settings+=(REPAIR_SLOW_LIBS="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib"
       REPAIR_FAST_LIBS="$platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib"
-      REPAIR_ROUTE_TCL="$root/flow/rpe_slice/global_route.tcl" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2")
+      REPAIR_ROUTE_TCL="$root/flow/rpe_slice/global_route.tcl" REPAIR_STUB_SLEW=0.8
+      FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2")
+    rounds=(repair)
     ;;
   pacaya_rpe)
     # the clock slew limit is 150 ps at the typical corner, and the slow corner's slew is the larger
@@ -28,17 +28,32 @@ case $level in
       REPAIR_FAST_LIBS="$platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $views/rpe_slice_fast.lib"
       REPAIR_ROUTE_TCL="$root/flow/pacaya_rpe/fastroute.tcl" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1
       REPAIR_CLOCK_SLEW=0.15 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8")
+    # a round's new nets are timed without wires, so each later round repairs from the extraction
+    # of the one before. three rounds closed the top (runs R07)
+    rounds=(repair_1 repair_2 repair)
     ;;
 esac
 
-# the sign-off corners take 12% of wire capacitance either way
-sed 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' "$base/6_final.spef" > "$repair/base_slow.spef"
-sed 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' "$base/6_final.spef" > "$repair/base_fast.spef"
-settings+=(REPAIR_SPEF_SLOW="$repair/base_slow.spef" REPAIR_SPEF_FAST="$repair/base_fast.spef")
+from=base
+for variant in "${rounds[@]}"; do
+  mkdir -p "$results/$variant" "$work/logs/ihp-sg13g2/$level/$variant"
 
-env "${settings[@]}" openroad -no_init -exit "$root/flow/common/repair_routed.tcl" \
-  2>&1 | tee "$work/logs/ihp-sg13g2/$level/repair/5_4_repair.log"
+  # the sign-off corners take 12% of wire capacitance either way
+  sed 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' "$results/$from/6_final.spef" > "$results/$variant/base_slow.spef"
+  sed 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' "$results/$from/6_final.spef" > "$results/$variant/base_fast.spef"
 
-cp "$base/1_2_yosys.v" "$repair/"
+  env "${settings[@]}" REPAIR_FROM="$results/$from" REPAIR_TO="$results/$variant" \
+    REPAIR_SPEF_SLOW="$results/$variant/base_slow.spef" REPAIR_SPEF_FAST="$results/$variant/base_fast.spef" \
+    openroad -no_init -exit "$root/flow/common/repair_routed.tcl" \
+    2>&1 | tee "$work/logs/ihp-sg13g2/$level/$variant/5_4_repair.log"
+
+  cp "$results/base/1_2_yosys.v" "$results/$variant/"
+  make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/$level/config.mk" WORK_HOME="$work" \
+    NUM_CORES="$threads" FLOW_VARIANT=$variant do-6_report
+  from=$variant
+done
 make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/$level/config.mk" WORK_HOME="$work" \
-  NUM_CORES="$threads" FLOW_VARIANT=repair do-6_report do-gds
+  NUM_CORES="$threads" FLOW_VARIANT=repair do-gds
+
+# nets that the reroute lengthened more than twice, against the first route's extraction
+python3 "$root/flow/common/detours.py" "$results/base/6_final.spef" "$results/repair/6_final.spef" "$results/repair/detours.txt"

@@ -64,59 +64,82 @@ if {[info exists ::env(REPAIR_CLOCK_SLEW)]} {
   }
 }
 
-# routed nets can run far longer than the straight estimate that repair works from (around the
-# SRAM column in the slice, across the spine and band at the top). each net whose routed slew
-# passes 0.8 ns, or that breaks a capacitance limit, gets a strong buffer beside its driver, and
-# the driver keeps only a short stub
-report_check_types -max_capacitance -violators > $out/capacitance_before.rpt
-set over_cap {}
-set report [open $out/capacitance_before.rpt]
-foreach line [split [read $report] "\n"] {
-  if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} {
-    dict set over_cap $pin 1
-  }
-}
-close $report
-set long {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [$net getITermCount] < 2} {
-    continue
-  }
-  set worst 0.0
-  set sram_load 0
-  foreach iterm [$net getITerms] {
-    set worst [expr {max($worst, [get_property [sta::find_pin [$iterm getName /]] slew_max])}]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set sram_load 1
+# in the slice, nets between the bands run around the SRAM column, far longer than the straight
+# estimate that repair works from. each net whose routed slew passes REPAIR_STUB_SLEW, or that
+# breaks a capacitance limit, gets a strong buffer beside its driver, and the driver keeps only a
+# short stub. the top leaves this out: its 1,293 such buffers crowded the junction of band and
+# spine so that the reroute sent nets round the slices
+if {[info exists ::env(REPAIR_STUB_SLEW)]} {
+  report_check_types -max_capacitance -violators > $out/capacitance_before.rpt
+  set over_cap {}
+  set report [open $out/capacitance_before.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} {
+      dict set over_cap $pin 1
     }
   }
-  if {$worst > 0.8 || [dict exists $over_cap [$driver getName /]] || ($sram_load && $worst > 0.5)} {
-    lappend long [list $net $driver [expr {$sram_load ? "sg13g2_buf_16" : "sg13g2_buf_8"}]]
+  close $report
+  set long {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getITermCount] < 2} {
+      continue
+    }
+    set worst 0.0
+    set sram_load 0
+    foreach iterm [$net getITerms] {
+      set worst [expr {max($worst, [get_property [sta::find_pin [$iterm getName /]] slew_max])}]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set sram_load 1
+      }
+    }
+    if {$worst > $::env(REPAIR_STUB_SLEW) || [dict exists $over_cap [$driver getName /]] || ($sram_load && $worst > 0.5)} {
+      lappend long [list $net $driver [expr {$sram_load ? "sg13g2_buf_16" : "sg13g2_buf_8"}]]
+    }
   }
+  set count 0
+  foreach entry $long {
+    lassign $entry net driver master
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] stub_buffer_$count]
+    set stub [odb::dbNet_create $block stub_net_$count]
+    incr count
+    lassign [$driver getAvgXY] found x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $driver disconnect
+    $driver connect $stub
+    [$inst findITerm A] connect $stub
+    [$inst findITerm X] connect $net
+  }
+  utl::info FLW 921 "$count long nets buffered beside their drivers"
 }
-set count 0
-foreach entry $long {
-  lassign $entry net driver master
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] stub_buffer_$count]
-  set stub [odb::dbNet_create $block stub_net_$count]
-  incr count
-  lassign [$driver getAvgXY] found x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  $driver disconnect
-  $driver connect $stub
-  [$inst findITerm A] connect $stub
-  [$inst findITerm X] connect $net
-}
-utl::info FLW 921 "$count long nets buffered beside their drivers"
 
 repair_design -slew_margin 20 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.2 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
+
+# repair_design can leave a weak buffer or inverter on a long net over its capacitance limit. such
+# a driver gets the next stronger cell of its kind
+report_check_types -max_capacitance -violators > $out/capacitance_after.rpt
+set report [open $out/capacitance_after.rpt]
+foreach line [split [read $report] "\n"] {
+  if {![regexp {^(\S+)/\S+\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$inst getMaster] getName] -> kind size]} {
+    continue
+  }
+  set stronger ${kind}_[expr {2 * $size}]
+  if {[[ord::get_db] findMaster $stronger] ne "NULL"} {
+    replace_cell $name $stronger
+    utl::info FLW 926 "$name: [[$inst getMaster] getName] for its capacitance"
+  }
+}
+close $report
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

@@ -52,8 +52,14 @@ set_input_delay {*}$outside -max 4.5 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # scan ports
-# the flow's copy of this file keeps scan_en and test_mode free, where they need a budget
-set_input_delay {*}$outside -max 4.5 [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode scan_in*}]
-set_output_delay {*}$outside -max 4.0 [get_ports scan_out*]
+# the flow's copy of this file keeps scan_en and test_mode free, where they need a budget. the
+# chains run to and from the top's test ports on the north edge over up to 1.5 mm of wire, and
+# flat timing (runs R07) found the inputs 5.0 ns after the clock at the slice pins and the outputs
+# needing 4.0 ns outside. the chain ends are scan pins of single flops, so the top keeps 5.5 ns
+# of the inputs and 5.0 ns of the outputs
+set_input_delay {*}$outside -max 4.5 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max 5.5 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 5.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

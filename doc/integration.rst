@@ -126,14 +126,20 @@ The scan ports are ``scan_en``, ``test_mode``, ``scan_in[31:0]`` and
 
 Each chain holds at most 600 flops, and each slice chain holds 555. In shift
 mode ``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz.
-With ``test_mode`` high, ``rst_n`` drives the engine reset directly. Both
-inputs must be low in functional mode.
+With ``test_mode`` high, ``rst_n`` drives the engine reset directly, so it
+must be held high while the chains shift. Both ``scan_en`` and ``test_mode``
+must be low in functional mode.
 
 Hand-off views
 --------------
 
 ``make handoff`` runs the full sign-off of both levels and then copies these
-views from the final databases into ``build/handoff``.
+views from the final databases into ``build/handoff``. Each Liberty view is
+written by ``flow/common/views.sh`` in an OpenROAD session with only its own
+corner loaded, from the routed database and its extracted parasitics (wire
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one), and
+from the SDC without its driving cells, so that no arc includes a driver of
+the clock port. The LEF is the abstract of the routed database.
 
 .. list-table::
    :header-rows: 1
@@ -146,15 +152,23 @@ views from the final databases into ``build/handoff``.
    * - GDS
      - ``pacaya_rpe``
      - ``pacaya_rpe.gds``
-     - ``build/flow/pacaya_rpe/results/ihp-sg13g2/pacaya_rpe/base/6_final.gds``
+     - ``build/flow/pacaya_rpe_final/results/ihp-sg13g2/pacaya_rpe/repair/6_final.gds``
    * - GDS
      - ``rpe_slice``
      - ``rpe_slice.gds``
      - ``build/flow/rpe_slice/results/ihp-sg13g2/rpe_slice/repair/6_final.gds``
    * - LEF
+     - ``pacaya_rpe``
+     - ``pacaya_rpe.lef``
+     - ``build/views/pacaya_rpe.lef``
+   * - LEF
      - ``rpe_slice``
      - ``rpe_slice.lef``
      - ``build/views/rpe_slice.lef``
+   * - Liberty
+     - ``pacaya_rpe``
+     - ``pacaya_rpe_slow.lib``, ``pacaya_rpe_typ.lib``, ``pacaya_rpe_fast.lib``
+     - ``build/views``
    * - Liberty
      - ``rpe_slice``
      - ``rpe_slice_slow.lib``, ``rpe_slice_typ.lib``, ``rpe_slice_fast.lib``

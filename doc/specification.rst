@@ -375,7 +375,7 @@ Modes
      - 1, 1
      - both clocks at 40 ns, clock gates open through their scan enable, and
        the engine reset synchronizer bypassed so that ``rst_n`` drives the
-       engine reset directly
+       engine reset directly; ``rst_n`` is held high while the chains shift
 
 Resets
 ~~~~~~
@@ -596,6 +596,12 @@ slice pin, against the 4.0 ns first given. ``res_valid`` comes straight from
 the staging buffer's valid register, about 1 ns after the slice's clock, so
 its budget is 6.0 ns and the slice keeps 1.275 ns.
 
+In functional mode the chains run to and from the top's test ports on the
+north edge over up to 1.5 mm of wire. Flat timing (runs R07) found the chain
+inputs 5.0 ns after the clock at the slice pins and the chain outputs needing
+4.0 ns outside, so their budgets are 5.5 ns and 5.0 ns. The chain ends are the
+scan pins of single flops.
+
 The minimum of 0 makes the slice meet
 hold at its ports without help from the wire. Because the pins face the spine
 in both orientations, the budgets hold for all four placements.
@@ -620,6 +626,16 @@ in both orientations, the budgets hold for all four placements.
      - 4.5
      - 0
      - 2.775
+   * - ``scan_in[4:0]`` (functional mode)
+     - in
+     - 5.5
+     - 0
+     - 1.775
+   * - ``scan_out[4:0]`` (functional mode)
+     - out
+     - 5.0
+     - 0
+     - 2.275
    * - ``res_data[63:0]``, ``res_err``
      - out
      - 4.0

@@ -3,19 +3,19 @@ pacaya_rpe,bench_drain_latency,11
 pacaya_rpe,bench_rebuild_unit_cycles,593
 pacaya_rpe,bench_unit_cycles,590
 pacaya_rpe,bench_verify_unit_cycles,723
-pacaya_rpe,cell_area_um2,826942
+pacaya_rpe,cell_area_um2,829143
 pacaya_rpe,core_area_um2,5.45568e+06
 pacaya_rpe,die_area_um2,5.55787e+06
-pacaya_rpe,excepted_endpoints,1502
-pacaya_rpe,exceptions,16
-pacaya_rpe,hold_slack_ns,-0.087916
+pacaya_rpe,excepted_endpoints,222
+pacaya_rpe,exceptions,15
+pacaya_rpe,hold_slack_ns,0.053088
 pacaya_rpe,max_delays_ns,7.5
 pacaya_rpe,period_ns,7.5
-pacaya_rpe,power_mw,320.225
-pacaya_rpe,setup_slack_ns,-0.626926
+pacaya_rpe,power_mw,320.303
+pacaya_rpe,setup_slack_ns,0.10131
 pacaya_rpe,synth_cells,38974
-pacaya_rpe,timed_endpoints,27947
-pacaya_rpe,wire_length_um,3.65233e+06
+pacaya_rpe,timed_endpoints,27316
+pacaya_rpe,wire_length_um,3.65766e+06
 rpe_slice,bench_drain_latency,11
 rpe_slice,bench_rebuild_unit_cycles,593
 rpe_slice,bench_unit_cycles,590

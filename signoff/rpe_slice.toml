@@ -40,6 +40,21 @@ output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# in functional mode the chains run to and from the top's north edge, so the top keeps more of them
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 5.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 # res_valid feeds the top's gather clock gate from all four slices, so the top keeps 6.0 ns of it
 [[timing.port]]
 name = ["res_valid"]

@@ -17,12 +17,14 @@ The design is specified in `doc/specification.rst`, its ports and registers in
 
 ## Status
 
-The design is **not signed off**. `rpe_slice` signs off (SIGNOFF PASS, run
-R05). `pacaya_rpe` is routed to GDS and passes DRC, LVS, antennas and IR drop,
-but its sign-off fails on setup and hold slack, clock-pin slew and four
-capacitance limits (run R06). RTL freeze is at commit d05d71f.
-The open items, with their figures, are in `signoff/pending`. The late change
-(verify nonzero detection) has not been started.
+Both levels pass their full sign-off: `rpe_slice` (SIGNOFF PASS, runs R05
+and R07) and `pacaya_rpe` after the repair stage on its routed layout
+(SIGNOFF PASS, run R07). The design as a whole is **not signed off** yet.
+Flat timing across both levels meets setup and hold, but the minimum budget
+margins of `u_slice1` miss by up to 0.237 ns, because the top's clock tree
+reaches that slice about 0.5 ns ahead of the other three. The late change
+(verify nonzero detection) has not been started. RTL freeze is at commit
+d05d71f. The open items, with their figures, are in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -31,11 +33,13 @@ The open items, with their figures, are in `signoff/pending`. The late change
 | throughput at OUT_DEPTH 4, 8, 12 | unchanged | 590, 590, 590 | R04 |
 | slice utilization at floorplan | 56% | 56.0% | R02 |
 | slice setup / hold slack, all corners and modes | 0 or more | +0.215 / +0.047 ns | R05 |
-| top setup / hold slack, all corners and modes | 0 or more | -0.627 / -0.080 ns | R06 |
+| top setup / hold slack, all corners and modes | 0 or more | +0.101 / +0.053 ns | R07 |
+| flat setup / hold slack across both levels | 0 or more | +0.101 / +0.042 ns | R07 |
+| slice port budgets in all four placements | hold | three placements hold; `u_slice1` misses its minimum margins by 0.237 ns | R07 |
 | slice IR drop | 1.5% | 0.26% | R05 |
-| top IR drop | 1.5% | 0.67% (VDD), 0.65% (VSS) | R06 |
+| top IR drop | 1.5% | 0.67% (VDD), 0.65% (VSS) | R07 |
 | slice DRC, LVS | clean | clean | R05 |
-| top DRC, LVS, antennas | clean | clean | R06 |
+| top DRC, LVS, antennas | clean | clean | R07 |
 | die outline, ratio about 1.3 | fixed at RTL freeze | 2,688.00 x 2,067.66 um, 1.30 | R06 |
 | channels between stacked slices | at most 40 um | 20 um | R03, R06 |
 | slice cells | about 15,000 | 15,140 (13,935 logic) | R01 |
@@ -78,14 +82,16 @@ placement with its constraint, placement, supply and floorplan checks, and
 `signoff run --early` at both levels.
 
 `make signoff` rebuilds both levels from the sources to GDS (slice, its
-repair stage on the routed layout, its views, then the top), runs `signoff`
+repair stage on the routed layout, its views, then the top and its repair
+stage, `flow/common/repair_routed.sh`), runs `signoff`
 on each, and runs the own checks (`make own-checks`): the four-state reset
 check, the scan flush of every chain, flat timing across both levels, the DC
 current density of every supply segment and the floorplan targets. `make
 handoff` copies the hand-off views into `build/handoff`: the GDS of both
-levels, the slice's LEF and Liberty, both netlists and SPEF, and the SDCs.
-The top's own LEF and Liberty are not built yet. Other targets: `make
-slice-place`, `make top-place`, `make throughput`, `make cases`.
+levels, the LEF and Liberty (slow, typical, fast) of both levels, both
+netlists and SPEF, and the SDCs. Each Liberty view is written in a session of
+its own with one corner loaded (`make top-views` for the top). Other targets:
+`make slice-place`, `make top-place`, `make throughput`, `make cases`.
 
 ## Surviving mutants
 

@@ -10,7 +10,8 @@ SLICE_FINAL = $(SLICE_WORK)/results/ihp-sg13g2/rpe_slice/repair
 TOP_FINAL = $(TOP_WORK)/results/ihp-sg13g2/pacaya_rpe/repair
 
 .PHONY: ci model-test bench early cases throughput ci-place top-synth \
-	slice-place slice-gds slice-views top-place top-gds top-views signoff own-checks handoff clean
+	slice-place slice-gds slice-views top-place top-gds top-views signoff slice-signoff top-signoff \
+	own-checks handoff clean
 
 # the test command of the continuous integration
 ci: model-test bench ci-place early
@@ -64,10 +65,15 @@ top-views: top-gds
 	flow/common/views.sh pacaya_rpe $(TOP_WORK)
 
 # every level from its sources to GDS, the sign-off of each, and the own checks
-signoff: top-gds
-	signoff run signoff/rpe_slice.toml --out build/signoff/rpe_slice -j $(THREADS)
-	signoff run signoff/pacaya_rpe.toml --out build/signoff/pacaya_rpe -j $(THREADS)
+# with make -j2 the slice's sign-off runs beside the top's flow
+signoff: slice-signoff top-signoff
 	$(MAKE) own-checks
+
+slice-signoff: slice-gds
+	signoff run signoff/rpe_slice.toml --out build/signoff/rpe_slice -j $(THREADS)
+
+top-signoff: top-gds
+	signoff run signoff/pacaya_rpe.toml --out build/signoff/pacaya_rpe -j $(THREADS)
 
 own-checks:
 	python3 scripts/sim/reset_xcheck.py

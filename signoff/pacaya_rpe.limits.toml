@@ -67,3 +67,9 @@ max = 600
 [[goal]]
 figure = "bench_drain_latency"
 max = 12
+
+# outline fixed at RTL freeze: 2,688.00 x 2,067.66 um, 1.30 wide to 1 tall
+[[goal]]
+figure = "die_area_um2"
+min = 5557800
+max = 5557900

@@ -20,3 +20,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
+
+# outline fixed at RTL freeze: 1,115.04 x 892.08 um, the slice at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 994650
+max = 994750

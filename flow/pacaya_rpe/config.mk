@@ -68,6 +68,7 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.6
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(COMMON_FLOW_DIR)/ties.tcl
 TOP_CLK_CHAINS := $(shell sed -n 's/.*TOP_CLK_CHAINS = \([0-9]*\);/\1/p' $(PROJECT_DIR)/rtl/rpe_pkg.sv)
 TOP_HCLK_CHAINS := $(shell sed -n 's/.*TOP_HCLK_CHAINS = \([0-9]*\);/\1/p' $(PROJECT_DIR)/rtl/rpe_pkg.sv)
 export SCAN_CHAINS = clk $(TOP_CLK_CHAINS) hclk $(TOP_HCLK_CHAINS)
@@ -78,7 +79,9 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/supplies.tcl
 
 # clock tree
-# the tree builder balances the slices' clock pins by the insertion delay of their views
+# the tree builder balances the slices' clock pins by the insertion delay of their views, and
+# slice_clocks.tcl evens out what its wire buffers leave
+export SLICE_SLOW_LIB = $(SLICE_VIEWS)/rpe_slice_slow.lib
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -44,6 +44,7 @@ set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] slice_clocks.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

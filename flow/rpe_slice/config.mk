@@ -57,6 +57,7 @@ export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(COMMON_FLOW_DIR)/ties.tcl
 export SCAN_MAX_LENGTH = 600
 export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal4

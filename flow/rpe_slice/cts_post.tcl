@@ -19,13 +19,34 @@ proc clock_buffer {name master net x y} {
 # the read path from the SRAMs binds and their inputs want a long hold, so their clock pins take a
 # short branch from the port and run ahead of the registers. a root buffer at the column's logic
 # edge drives one buffer in each band, beside the four clock pins there
+set column_edge 0
+set pin_ys {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set clock_pin [$inst findITerm A_CLK]
-    lappend band([expr {[[$clock_pin getBBox] yMin] > 400 * $dbu ? "hi" : "lo"}]) $inst
+    set column_edge [expr {max($column_edge, [[$inst getBBox] xMax])}]
+    foreach pin {A_CLK B_CLK} {
+      set box [[$inst findITerm $pin] getBBox]
+      lappend pin_ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
   }
 }
-set root [clock_buffer sram_clock_root sg13g2_buf_16 $clock_net 716.0 384.0]
+set middle [expr {[tcl::mathop::+ {*}$pin_ys] / [llength $pin_ys]}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend band([expr {[[[$inst findITerm A_CLK] getBBox] yMin] > $middle ? "hi" : "lo"}]) $inst
+  }
+}
+
+# root at the first row of the logic column, level with the middle of the clock pins
+set logic_edge {}
+foreach row [$block getRows] {
+  set row_start [[$row getBBox] xMin]
+  if {$row_start >= $column_edge && ($logic_edge eq {} || $row_start < $logic_edge)} {
+    set logic_edge $row_start
+  }
+}
+set root [clock_buffer sram_clock_root sg13g2_buf_16 $clock_net \
+  [expr {$logic_edge / double($dbu)}] [expr {$middle / $dbu}]]
 foreach side {lo hi} {
   set xs {}
   set ys {}

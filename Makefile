@@ -1,5 +1,6 @@
 THREADS ?= 8
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(THREADS)
+# the flow's own makefile runs one step at a time
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(THREADS)
 SLICE_CONFIG = $(CURDIR)/flow/rpe_slice/config.mk
 TOP_CONFIG = $(CURDIR)/flow/pacaya_rpe/config.mk
 SLICE_WORK = $(CURDIR)/build/flow/rpe_slice

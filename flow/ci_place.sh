@@ -22,7 +22,7 @@ mkdir -p "$work" "$checks"
 
 # flow
 start=$(date +%s)
-if ! make -C "$FLOW_HOME" DESIGN_CONFIG="$config" WORK_HOME="$work" NUM_CORES="$threads" place > "$work/flow.log" 2>&1; then
+if ! make -j1 -C "$FLOW_HOME" DESIGN_CONFIG="$config" WORK_HOME="$work" NUM_CORES="$threads" place > "$work/flow.log" 2>&1; then
   tail -40 "$work/flow.log"
   fail "flow stopped before 3_place.odb"
   exit 1

@@ -48,11 +48,11 @@ for variant in "${rounds[@]}"; do
     2>&1 | tee "$work/logs/ihp-sg13g2/$level/$variant/5_4_repair.log"
 
   cp "$results/base/1_2_yosys.v" "$results/$variant/"
-  make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/$level/config.mk" WORK_HOME="$work" \
+  make -j1 --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/$level/config.mk" WORK_HOME="$work" \
     NUM_CORES="$threads" FLOW_VARIANT=$variant do-6_report
   from=$variant
 done
-make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/$level/config.mk" WORK_HOME="$work" \
+make -j1 --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/$level/config.mk" WORK_HOME="$work" \
   NUM_CORES="$threads" FLOW_VARIANT=repair do-gds
 
 # nets that the reroute lengthened more than twice, against the first route's extraction

@@ -14,6 +14,7 @@ TOP = "pacaya_rpe"
 SLICE = "rpe_slice"
 INSTANCES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+GATHER_ENABLE = "u_seq.u_gather_gate.u_gate/GATE"
 PLATFORM = "ihp-sg13g2"
 
 CORNERS = {
@@ -27,6 +28,8 @@ MODES = {
 
 # share of loaded nets, in percent, that may go without parasitics
 UNANNOTATED_PERCENT = 0.1
+# slack below which the res_valid paths are noted as thin
+THIN_SLACK = 0.1
 
 
 class Unreadable(Exception):
@@ -133,6 +136,7 @@ def session(settings, mode, corner, folder):
         FLAT_IDEAL="1" if settings["ideal"] else "0",
         FLAT_SLICE_CLOCK="clk",
         FLAT_SLICE_CLOCK_PORTS=" ".join(settings["slice_sdc"][mode]["clocks"]),
+        FLAT_GATHER_ENABLE=GATHER_ENABLE,
         TMPDIR="/tmp",
     )
     with open(folder / "sta.log", "w") as log:
@@ -163,8 +167,8 @@ def warnings(folder):
     return found
 
 
-def judge(settings, mode, corner, folder, lines):
-    """Adds one line per check; returns False on a miss."""
+def judge(settings, mode, corner, folder, lines, gathered):
+    """Adds one line per check and the res_valid rows of the functional mode; returns False on a miss."""
     label = f"{mode} {corner}"
     passed = True
 
@@ -275,6 +279,32 @@ def judge(settings, mode, corner, folder, lines):
             check(f"budgets {label} {instance}", not missed and not faults and "timed" in states,
                   f"mean clock {mean:.3f} ns over {count} registers; {text}; {counted}"
                   + (f"; {'; '.join(faults[:3])}" if faults else ""))
+
+    if mode != "func":
+        return passed
+    paths = {(row[0], row[1]): row[2:] for row in table.get("gather", [])}
+    for instance in INSTANCES:
+        found = {side: paths.get((instance, side), ["none"]) for side in ("max", "min")}
+        missing = [side for side in found if found[side][0] == "none" or not found[side][2]]
+        if missing:
+            check(f"res_valid {label} {instance}", False,
+                  f"no {' or '.join(missing)} path from {instance}/res_valid to {GATHER_ENABLE}")
+            continue
+        parts = []
+        thin = []
+        ok = True
+        for side in ("max", "min"):
+            role, slack, leaves, arrives, clock, margin, start = found[side]
+            gathered.append([corner, instance, role, slack, means.get(instance, ["none"])[0], leaves, arrives, clock,
+                             margin, start])
+            slack = float(slack)
+            ok = ok and slack >= 0.0
+            if slack < THIN_SLACK:
+                thin.append(role)
+            parts.append(f"{role} {slack:+.3f} ns (res_valid {float(leaves):.3f}, enable {float(arrives):.3f}, "
+                         f"gate clock {float(clock):.3f} ns)")
+        check(f"res_valid {label} {instance}", ok,
+              ", ".join(parts) + (f"; {' and '.join(thin)} under {THIN_SLACK} ns" if thin else ""))
     return passed
 
 
@@ -363,8 +393,14 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
         folders = list(pool.map(lambda run: session(settings, *run, out / f"{run[0]}_{run[1]}"), runs))
     passed = True
+    gathered = []
     for (mode, corner), folder in zip(runs, folders):
-        passed = judge(settings, mode, corner, folder, lines) and passed
+        passed = judge(settings, mode, corner, folder, lines, gathered) and passed
+    if gathered:
+        with open(out / "res_valid.tsv", "w") as table:
+            table.write("corner\tinstance\tcheck\tslack\tslice_clock\tres_valid\tenable\tgate_clock\tlibrary\tstartpoint\n")
+            for row in gathered:
+                table.write("\t".join(row) + "\n")
     for line in lines:
         print(line)
     print(f"reports in {out}")

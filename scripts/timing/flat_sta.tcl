@@ -249,6 +249,38 @@ foreach instance $::flat::instances {
   }
 }
 
+# res_valid to the gather clock gate
+# Times count from the launch edge, and the gate's clock from its own edge. res_valid is taken where it
+# leaves the slice's driver, since the wire through the pin to the top's first cell is one net.
+set enable [get_pins -quiet $::env(FLAT_GATHER_ENABLE)]
+file delete res_valid.rpt
+foreach instance $::flat::instances {
+  foreach side {max min} {
+    set ends {}
+    if {$enable ne ""} {
+      set ends [find_timing_paths -path_delay $side -through [get_pins $instance/res_valid] -to $enable -group_path_count 1]
+    }
+    if {![llength $ends]} {
+      ::flat::emit gather $instance $side none
+      continue
+    }
+    set end [lindex $ends 0]
+    set leaves ""
+    for {set path [$end path]} {$path ne "NULL"} {set path [$path start_path]} {
+      if {[::flat::owner [$path pin]] eq $instance} {
+        set leaves [::flat::ns [$path arrival]]
+        break
+      }
+    }
+    set clock [expr {[[$end target_clk_path] arrival] - [[$end target_clk_edge] time]}]
+    ::flat::emit gather $instance $side [$end check_role] [::flat::ns [$end slack]] $leaves \
+      [::flat::ns [$end data_arrival_time]] [::flat::ns $clock] [::flat::ns [$end margin]] \
+      [::flat::name [get_property $end startpoint]]
+    report_checks -path_delay $side -through [get_pins $instance/res_valid] -to $enable -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 3 >> res_valid.rpt
+  }
+}
+
 ::flat::emit end
 close $::flat::out
 puts "FLAT finished"

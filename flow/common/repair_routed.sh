@@ -18,7 +18,7 @@ case $level in
     sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
     settings+=(REPAIR_SLOW_LIBS="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib"
       REPAIR_FAST_LIBS="$platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib"
-      REPAIR_ROUTE_TCL="$root/flow/rpe_slice/global_route.tcl" REPAIR_STUB_SLEW=0.8
+      REPAIR_ROUTE_TCL="$root/flow/rpe_slice/global_route.tcl" REPAIR_STUB_SLEW="${REPAIR_STUB_SLEW-0.8}"
       FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2")
     rounds=(repair)
     ;;
@@ -34,7 +34,13 @@ case $level in
     ;;
 esac
 
-from=base
+# an ECO starts from the repaired level and takes its own netlist and rounds
+if [ -n "${REPAIR_ROUNDS:-}" ]; then
+  read -r -a rounds <<< "$REPAIR_ROUNDS"
+fi
+from=${REPAIR_START:-base}
+first=$from
+netlist=${REPAIR_NETLIST:-$results/base/1_2_yosys.v}
 for variant in "${rounds[@]}"; do
   mkdir -p "$results/$variant" "$work/logs/ihp-sg13g2/$level/$variant"
 
@@ -47,13 +53,13 @@ for variant in "${rounds[@]}"; do
     openroad -no_init -exit "$root/flow/common/repair_routed.tcl" \
     2>&1 | tee "$work/logs/ihp-sg13g2/$level/$variant/5_4_repair.log"
 
-  cp "$results/base/1_2_yosys.v" "$results/$variant/"
+  cp "$netlist" "$results/$variant/1_2_yosys.v"
   make -j1 --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/$level/config.mk" WORK_HOME="$work" \
     NUM_CORES="$threads" FLOW_VARIANT=$variant do-6_report
   from=$variant
 done
 make -j1 --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/$level/config.mk" WORK_HOME="$work" \
-  NUM_CORES="$threads" FLOW_VARIANT=repair do-gds
+  NUM_CORES="$threads" FLOW_VARIANT=$from do-gds
 
 # nets that the reroute lengthened more than twice, against the first route's extraction
-python3 "$root/flow/common/detours.py" "$results/base/6_final.spef" "$results/repair/6_final.spef" "$results/repair/detours.txt"
+python3 "$root/flow/common/detours.py" "$results/$first/6_final.spef" "$results/$from/6_final.spef" "$results/$from/detours.txt"

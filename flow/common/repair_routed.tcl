@@ -28,6 +28,11 @@ foreach inst [$block getInsts] {
 source $::env(REPAIR_ROUTE_TCL)
 global_route -start_incremental
 
+# a scripted change of the netlist, such as an ECO, goes in ahead of the repair
+if {[info exists ::env(REPAIR_PATCH_TCL)]} {
+  source $::env(REPAIR_PATCH_TCL)
+}
+
 # clock sinks far from their tree buffer
 # the tree builder hangs a few registers straight on an upper buffer of a gated tree, up to 1 mm
 # away, and their clock pins then see more slew than the limit. the far sinks of each such net get
@@ -69,7 +74,7 @@ if {[info exists ::env(REPAIR_CLOCK_SLEW)]} {
 # breaks a capacitance limit, gets a strong buffer beside its driver, and the driver keeps only a
 # short stub. the top leaves this out: its 1,293 such buffers crowded the junction of band and
 # spine so that the reroute sent nets round the slices
-if {[info exists ::env(REPAIR_STUB_SLEW)]} {
+if {[info exists ::env(REPAIR_STUB_SLEW)] && $::env(REPAIR_STUB_SLEW) ne ""} {
   report_check_types -max_capacitance -violators > $out/capacitance_before.rpt
   set over_cap {}
   set report [open $out/capacitance_before.rpt]
@@ -118,8 +123,10 @@ if {[info exists ::env(REPAIR_STUB_SLEW)]} {
 }
 
 repair_design -slew_margin 20 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0.2 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+set setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 0.2}]
+set hold_margin [expr {[info exists ::env(REPAIR_HOLD_MARGIN)] ? $::env(REPAIR_HOLD_MARGIN) : 0.05}]
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # repair_design can leave a weak buffer or inverter on a long net over its capacitance limit. such
 # a driver gets the next stronger cell of its kind

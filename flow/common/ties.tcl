@@ -1,10 +1,12 @@
 # shared tie cells
 # the floorplan step gives every tied pin a tie cell of its own, mostly the reset pins of flops that
-# have no reset. after global placement the loads of each tie kind are gathered by region, and one
-# cell serves up to eight of them, which is the library's fanout limit. ties on ports stay apart.
+# have no reset. after global placement the loads of each tie kind are gathered in squares of 12 um,
+# and one cell serves up to eight of them, which is the library's fanout limit. ties on ports stay
+# apart. larger squares save more cells but add about 9 um of wire for each, where the registers
+# without reset are densest, and with 50 um squares the slice overflowed Metal4 at global routing.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set region [expr {50 * $dbu}]
+set region [expr {12 * $dbu}]
 set fanout 8
 
 foreach {master port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {

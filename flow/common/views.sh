@@ -27,7 +27,7 @@ esac
 # the repaired or the plain routed level with its extracted parasitics, else the placed one with estimates
 odb=$results/base/3_place.odb
 spef=
-for variant in repair base; do
+for variant in ${VIEWS_VARIANT:-repair base}; do
   if [ -f "$results/$variant/6_final.odb" ] && [ -f "$results/$variant/6_final.spef" ]; then
     odb=$results/$variant/6_final.odb
     spef=$results/$variant/6_final.spef

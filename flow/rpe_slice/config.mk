@@ -31,7 +31,8 @@ $(SDC_FILE): $(PROJECT_DIR)/constraints/rpe_slice.sdc
 
 # synthesis
 SLICE_RTL = rpe_pkg rpe_gf_mul rpe_clock_gate rpe_sram_2p rpe_slice_staging rpe_slice
-export VERILOG_FILES = $(foreach module,$(SLICE_RTL),$(PROJECT_DIR)/rtl/$(module).sv)
+SLICE_RTL_DIR ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES = $(foreach module,$(SLICE_RTL),$(SLICE_RTL_DIR)/$(module).sv)
 export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7500

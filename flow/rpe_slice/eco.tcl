@@ -1,0 +1,109 @@
+# verify drain flag
+# drain_err takes c2_unwritten || (c2_drain && c2_mode == verify && (|old_p || |old_q)). old_p and
+# old_q are the forwarding select, which synthesis folded into the merge and the rebuild multiply,
+# so the detector is built from the select's registers instead:
+#   |old = (c2_use_last & |last) | (c2_use_prior & |prior) | (c2_use_read & |read)
+# the first two levels of each tree sit beside their registers in the bands, so that the forwarding
+# nets only gain a short stub, and the rest stands in the rows kept free beside the column.
+set ::eco_block [ord::get_db_block]
+set ::eco_count 0
+
+proc eco_net {block name} {
+  set net [$::eco_block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 960 "net $name not found"
+  }
+  return $net
+}
+
+proc eco_cell {master inputs location} {
+  set inst [odb::dbInst_create $::eco_block [[ord::get_db] findMaster $master] verify_eco_$::eco_count]
+  set out [odb::dbNet_create $::eco_block verify_eco_net_$::eco_count]
+  incr ::eco_count
+  foreach {pin net} $inputs {
+    [$inst findITerm $pin] connect $net
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $out
+    }
+  }
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $out
+}
+
+proc driver_location {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 961 "[$net getName] has no driver"
+  }
+  return [[$driver getInst] getLocation]
+}
+
+proc centre {locations} {
+  set x 0
+  set y 0
+  foreach location $locations {
+    set x [expr {$x + [lindex $location 0]}]
+    set y [expr {$y + [lindex $location 1]}]
+  }
+  return [list [expr {$x / [llength $locations]}] [expr {$y / [llength $locations]}]]
+}
+
+# the free rows beside the column, marked by the floorplan's partial blockage
+set ::eco_spare {}
+foreach blockage [$::eco_block getBlockages] {
+  if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
+    set box [$blockage getBBox]
+    set ::eco_spare [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+if {$::eco_spare eq {}} {
+  utl::error FLW 962 "no partial blockage beside the SRAM column"
+}
+
+# or of 128 bits: nor4, nand4, nor4, nand2
+proc any_bit {words} {
+  set bits {}
+  foreach word $words {
+    for {set bit 0} {$bit < 64} {incr bit} {
+      lappend bits [eco_net $::eco_block [format {%s\[%d\]} $word $bit]]
+    }
+  }
+  set level1 {}
+  foreach {a b c d} $bits {
+    set location [centre [lmap net [list $a $b $c $d] {driver_location $net}]]
+    lappend level1 [list [eco_cell sg13g2_nor4_1 [list A $a B $b C $c D $d] $location] $location]
+  }
+  set level2 {}
+  foreach {a b c d} $level1 {
+    set location [centre [list [lindex $a 1] [lindex $b 1] [lindex $c 1] [lindex $d 1]]]
+    lappend level2 [eco_cell sg13g2_nand4_1 [list A [lindex $a 0] B [lindex $b 0] C [lindex $c 0] D [lindex $d 0]] $location]
+  }
+  set level3 {}
+  foreach {a b c d} $level2 {
+    lappend level3 [eco_cell sg13g2_nor4_1 [list A $a B $b C $c D $d] $::eco_spare]
+  }
+  return [eco_cell sg13g2_nand2_1 [list A [lindex $level3 0] B [lindex $level3 1]] $::eco_spare]
+}
+
+set any_last [any_bit {last_p last_q}]
+set any_prior [any_bit {prior_p prior_q}]
+set any_read [any_bit {c2_p_read c2_q_read}]
+
+# select, verify type and the old error
+set not_last_prior [eco_cell sg13g2_a22oi_1 [list A1 [eco_net $::eco_block c2_use_last] A2 $any_last \
+  B1 [eco_net $::eco_block c2_use_prior] B2 $any_prior] $::eco_spare]
+set not_read [eco_cell sg13g2_nand2_1 [list A [eco_net $::eco_block c2_use_read] B $any_read] $::eco_spare]
+set nonzero [eco_cell sg13g2_nand2_1 [list A $not_last_prior B $not_read] $::eco_spare]
+set not_verify [eco_cell sg13g2_nand3b_1 [list A_N [eco_net $::eco_block {c2_mode\[0\]}] \
+  B [eco_net $::eco_block {c2_mode\[1\]}] C [eco_net $::eco_block c2_drain]] $::eco_spare]
+set flag [eco_cell sg13g2_nor2b_1 [list A $not_verify B_N $nonzero] $::eco_spare]
+
+set error_pin [[$::eco_block findInst {drain_err$_DFF_P_}] findITerm D]
+set unwritten [$error_pin getNet]
+$error_pin disconnect
+set error_in [eco_cell sg13g2_or2_1 [list A $unwritten B $flag] [[$error_pin getInst] getLocation]]
+$error_pin connect $error_in
+utl::info FLW 963 "verify flag: $::eco_count cells added"

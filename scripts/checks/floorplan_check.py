@@ -351,11 +351,12 @@ def main():
     parser = argparse.ArgumentParser(description="floorplan and scan targets of a placed level")
     parser.add_argument("--config", required=True, help="the level's ORFS config.mk")
     parser.add_argument("--results", required=True, help="ORFS results folder with 2_floorplan.odb and 3_place.odb")
+    parser.add_argument("--odb", help="a later database of the level to check instead of 3_place.odb")
     args = parser.parse_args()
 
     config = read_config(args.config)
     design = config["DESIGN_NAME"]
-    placed = load(os.path.join(args.results, "3_place.odb"))
+    placed = load(args.odb or os.path.join(args.results, "3_place.odb"))
 
     halo = check_halo_setting(config)
     check_keepouts(placed, halo)

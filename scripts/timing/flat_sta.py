@@ -299,7 +299,7 @@ def judge(settings, mode, corner, folder, lines, gathered):
                              margin, start])
             slack = float(slack)
             ok = ok and slack >= 0.0
-            if slack < THIN_SLACK:
+            if 0.0 <= slack < THIN_SLACK:
                 thin.append(role)
             parts.append(f"{role} {slack:+.3f} ns (res_valid {float(leaves):.3f}, enable {float(arrives):.3f}, "
                          f"gate clock {float(clock):.3f} ns)")

@@ -266,11 +266,8 @@ foreach instance $::flat::instances {
     }
     set end [lindex $ends 0]
     set leaves ""
-    for {set path [$end path]} {$path ne "NULL"} {set path [$path start_path]} {
-      if {[::flat::owner [$path pin]] eq $instance} {
-        set leaves [::flat::ns [$path arrival]]
-        break
-      }
+    foreach point [get_property $end points] {
+      if {[::flat::owner [$point pin]] eq $instance} { set leaves [::flat::ns [$point arrival]] }
     }
     set clock [expr {[[$end target_clk_path] arrival] - [[$end target_clk_edge] time]}]
     ::flat::emit gather $instance $side [$end check_role] [::flat::ns [$end slack]] $leaves \

@@ -1,11 +1,20 @@
 #!/usr/bin/env bash
 # usage: picture.sh ODB PNG WIDTH LEF...
+#        picture.sh GDS PNG WIDTH
 set -euo pipefail
 odb=$1
 png=$2
 width=$3
 shift 3
 root=$(cd "$(dirname "$0")/../.." && pwd)
+
+# a merged GDS holds the hard blocks' contents, which a DEF with their LEF abstracts leaves empty
+if [[ $odb == *.gds ]]; then
+  klayout -zz -r "$root/flow/common/gds_image.py" -rd gds="$odb" -rd png="$png" -rd width="$width" \
+    -rd macros='RM_IHPSG13_\w+_bist$'
+  exit 0
+fi
+
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 def=$(mktemp --suffix .def)
 trap 'rm -f "$def"' EXIT

@@ -9,10 +9,13 @@ CI_WORK = $(CURDIR)/build/flow/ci
 TOP_SYNTH_WORK = $(CURDIR)/build/flow/ci_top
 SLICE_FINAL = $(SLICE_WORK)/results/ihp-sg13g2/rpe_slice/repair
 TOP_FINAL = $(TOP_WORK)/results/ihp-sg13g2/pacaya_rpe/repair
+SLICE_ECO = $(SLICE_WORK)/results/ihp-sg13g2/rpe_slice/eco
+TOP_ECO = $(TOP_WORK)/results/ihp-sg13g2/pacaya_rpe/eco
+ECO_VIEWS = $(CURDIR)/build/views_eco
 
 .PHONY: ci model-test bench early cases throughput ci-place top-synth \
 	slice-place slice-gds slice-views top-place top-gds top-views signoff slice-signoff top-signoff \
-	own-checks handoff clean
+	slice-eco slice-eco-views top-eco top-eco-views slice-eco-signoff top-eco-signoff own-checks handoff clean
 
 # the test command of the continuous integration
 ci: model-test bench ci-place early
@@ -28,6 +31,8 @@ cases:
 bench:
 	signoff run signoff/pacaya_rpe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_pacaya_rpe -j $(THREADS)
 	signoff run signoff/rpe_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_rpe_slice -j $(THREADS)
+	$(MAKE) eco-src
+	signoff run signoff/rpe_slice_eco.toml --only lock,design,bench --out build/signoff/ci_rpe_slice_eco -j $(THREADS)
 
 throughput:
 	python3 tests/throughput.py
@@ -65,40 +70,54 @@ top-gds: slice-views
 top-views: top-gds
 	flow/common/views.sh pacaya_rpe $(TOP_WORK)
 
-# every level from its sources to GDS, the sign-off of each, and the own checks
-# with make -j2 the slice's sign-off runs beside the top's flow
-signoff: slice-signoff top-signoff
+# the late change on the signed-off slice, and the top closed again with its views
+slice-eco: slice-gds eco-src
+	THREADS=$(THREADS) flow/rpe_slice/eco.sh $(SLICE_WORK) build/eco/src
+
+slice-eco-views: slice-eco
+	VIEWS_VARIANT=eco flow/common/views.sh rpe_slice $(SLICE_WORK) $(ECO_VIEWS)
+
+top-eco: top-gds slice-eco-views
+	SLICE_VIEWS=$(ECO_VIEWS) SLICE_GDS=$(SLICE_ECO)/6_final.gds REPAIR_START=repair REPAIR_ROUNDS=eco \
+	  THREADS=$(THREADS) flow/common/repair_routed.sh pacaya_rpe $(TOP_WORK) $(ECO_VIEWS)
+
+top-eco-views: top-eco
+	VIEWS_VARIANT=eco flow/common/views.sh pacaya_rpe $(TOP_WORK) $(ECO_VIEWS)
+
+# every level from its sources to GDS, the sign-off of each, the late change and the own checks
+# with make -j2 the sign-off of each level runs beside the flow of the next
+signoff: slice-signoff top-signoff slice-eco-signoff top-eco-signoff
 	$(MAKE) own-checks
 
 slice-signoff: slice-gds
-	signoff run signoff/rpe_slice.toml --out build/signoff/rpe_slice -j $(THREADS)
+	signoff run signoff/rpe_slice.toml --out build/signoff/rpe_slice -j $(THREADS) --record
 
 top-signoff: top-gds
-	signoff run signoff/pacaya_rpe.toml --out build/signoff/pacaya_rpe -j $(THREADS)
+	signoff run signoff/pacaya_rpe.toml --out build/signoff/pacaya_rpe -j $(THREADS) --record
 
+slice-eco-signoff: slice-eco
+	signoff run signoff/rpe_slice_eco.toml --out build/signoff/rpe_slice_eco -j $(THREADS) --record
+
+top-eco-signoff: top-eco
+	signoff run signoff/pacaya_rpe_eco.toml --out build/signoff/pacaya_rpe_eco -j $(THREADS) --record
+
+# every own check runs, and the target fails if any of them failed
 own-checks:
-	python3 scripts/sim/reset_xcheck.py
-	python3 scripts/sim/reset_xcheck.py --top rpe_slice
-	python3 scripts/sim/scan_flush.py $(TOP_FINAL)/6_final.v $(SLICE_FINAL)/6_final.v --top pacaya_rpe
-	python3 scripts/sim/scan_flush.py $(SLICE_FINAL)/6_final.v --top rpe_slice
-	python3 scripts/timing/flat_sta.py --top-run build/signoff/pacaya_rpe --slice-run build/signoff/rpe_slice
-	python3 scripts/power/current_density.py build/signoff/rpe_slice/ir/*.current.csv --odb $(SLICE_FINAL)/6_final.odb
-	python3 scripts/power/current_density.py build/signoff/pacaya_rpe/ir/*.current.csv --odb $(TOP_FINAL)/6_final.odb
-	python3 scripts/checks/floorplan_check.py --config $(SLICE_CONFIG) --results $(SLICE_FINAL)
-	python3 scripts/checks/floorplan_check.py --config $(TOP_CONFIG) --results $(TOP_FINAL)
+	@failed=0; while read -r check; do \
+	  echo "== $$check"; eval "$$check" || { echo "OWN CHECK FAILED: $$check"; failed=1; }; \
+	done < scripts/own_checks.txt; exit $$failed
 
-# hand-off views for chip integration
-handoff: signoff top-views
-	mkdir -p build/handoff
-	cp $(SLICE_FINAL)/6_final.gds build/handoff/rpe_slice.gds
-	cp $(TOP_FINAL)/6_final.gds build/handoff/pacaya_rpe.gds
-	cp build/views/rpe_slice.lef build/views/rpe_slice_*.lib build/handoff/
-	cp build/views/pacaya_rpe.lef build/views/pacaya_rpe_*.lib build/handoff/
-	cp $(SLICE_FINAL)/6_final.v build/handoff/rpe_slice.v
-	cp $(TOP_FINAL)/6_final.v build/handoff/pacaya_rpe.v
-	cp $(SLICE_FINAL)/6_final.spef build/handoff/rpe_slice.spef
-	cp $(TOP_FINAL)/6_final.spef build/handoff/pacaya_rpe.spef
-	cp constraints/*.sdc build/handoff/
+# hand-off views for chip integration, as signed off and after the late change
+handoff: signoff top-views top-eco-views
+	rm -rf build/handoff
+	flow/common/handoff.sh build/handoff/signed_off $(SLICE_FINAL) $(TOP_FINAL) build/views
+	flow/common/handoff.sh build/handoff/late_change $(SLICE_ECO) $(TOP_ECO) $(ECO_VIEWS)
+
+# the late change: the frozen sources copied and patched from eco/
+.PHONY: eco-src
+eco-src:
+	mkdir -p build/eco
+	eco/apply.sh build/eco/src
 
 clean:
-	rm -rf build/flow build/signoff build/views build/handoff
+	rm -rf build/flow build/signoff build/views build/views_eco build/eco build/handoff

@@ -96,4 +96,5 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # layout
 # the routed slice's own GDS replaces its abstract in the top's layout
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/rpe_slice/results/ihp-sg13g2/rpe_slice/repair/6_final.gds
+SLICE_GDS ?= $(PROJECT_DIR)/build/flow/rpe_slice/results/ihp-sg13g2/rpe_slice/repair/6_final.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)

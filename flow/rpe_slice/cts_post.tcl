@@ -75,6 +75,7 @@ set ::clock_tree_built 1
 source $::env(SLICE_SDC)
 
 repair_timing_helper
+source [file join [file dirname [info script]] mouths.tcl]
 detailed_placement
 check_placement -verbose
 global_connect

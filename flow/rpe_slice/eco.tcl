@@ -3,8 +3,9 @@
 # old_q are the forwarding select, which synthesis folded into the merge and the rebuild multiply,
 # so the detector is built from the select's registers instead:
 #   |old = (c2_use_last & |last) | (c2_use_prior & |prior) | (c2_use_read & |read)
-# the first two levels of each tree sit beside their registers in the bands, so that the forwarding
-# nets only gain a short stub, and the rest stands in the rows kept free beside the column.
+# each tree starts beside its registers in the bands, so that the forwarding nets gain only a short
+# stub, and ends beside drain_err. only drain_err/D moves, since its Q and c2_unwritten also feed
+# scan inputs.
 set ::eco_block [ord::get_db_block]
 set ::eco_count 0
 
@@ -51,20 +52,8 @@ proc centre {locations} {
   return [list [expr {$x / [llength $locations]}] [expr {$y / [llength $locations]}]]
 }
 
-# the free rows beside the column, marked by the floorplan's partial blockage
-set ::eco_spare {}
-foreach blockage [$::eco_block getBlockages] {
-  if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
-    set box [$blockage getBBox]
-    set ::eco_spare [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-}
-if {$::eco_spare eq {}} {
-  utl::error FLW 962 "no partial blockage beside the SRAM column"
-}
-
-# or of 128 bits: nor4, nand4, nor4, nand2
-proc any_bit {words} {
+# or of 128 bits: nor4 and nand4 in the bands, nor4 where a band's gates meet, nand2 at the flag
+proc any_bit {words target} {
   set bits {}
   foreach word $words {
     for {set bit 0} {$bit < 64} {incr bit} {
@@ -79,31 +68,36 @@ proc any_bit {words} {
   set level2 {}
   foreach {a b c d} $level1 {
     set location [centre [list [lindex $a 1] [lindex $b 1] [lindex $c 1] [lindex $d 1]]]
-    lappend level2 [eco_cell sg13g2_nand4_1 [list A [lindex $a 0] B [lindex $b 0] C [lindex $c 0] D [lindex $d 0]] $location]
+    lappend level2 [list [eco_cell sg13g2_nand4_1 [list A [lindex $a 0] B [lindex $b 0] C [lindex $c 0] D [lindex $d 0]] $location] $location]
   }
+
+  # the low halves of both words face band a, the high halves band b
   set level3 {}
-  foreach {a b c d} $level2 {
-    lappend level3 [eco_cell sg13g2_nor4_1 [list A $a B $b C $c D $d] $::eco_spare]
+  foreach group [list [concat [lrange $level2 0 1] [lrange $level2 4 5]] [concat [lrange $level2 2 3] [lrange $level2 6 7]]] {
+    lassign $group a b c d
+    set location [centre [list [lindex $a 1] [lindex $b 1] [lindex $c 1] [lindex $d 1]]]
+    lappend level3 [eco_cell sg13g2_nor4_1 [list A [lindex $a 0] B [lindex $b 0] C [lindex $c 0] D [lindex $d 0]] $location]
   }
-  return [eco_cell sg13g2_nand2_1 [list A [lindex $level3 0] B [lindex $level3 1]] $::eco_spare]
+  return [eco_cell sg13g2_nand2_1 [list A [lindex $level3 0] B [lindex $level3 1]] $target]
 }
 
-set any_last [any_bit {last_p last_q}]
-set any_prior [any_bit {prior_p prior_q}]
-set any_read [any_bit {c2_p_read c2_q_read}]
+set error_pin [[$::eco_block findInst {drain_err$_DFF_P_}] findITerm D]
+set target [[$error_pin getInst] getLocation]
+set any_last [any_bit {last_p last_q} $target]
+set any_prior [any_bit {prior_p prior_q} $target]
+set any_read [any_bit {c2_p_read c2_q_read} $target]
 
 # select, verify type and the old error
 set not_last_prior [eco_cell sg13g2_a22oi_1 [list A1 [eco_net $::eco_block c2_use_last] A2 $any_last \
-  B1 [eco_net $::eco_block c2_use_prior] B2 $any_prior] $::eco_spare]
-set not_read [eco_cell sg13g2_nand2_1 [list A [eco_net $::eco_block c2_use_read] B $any_read] $::eco_spare]
-set nonzero [eco_cell sg13g2_nand2_1 [list A $not_last_prior B $not_read] $::eco_spare]
+  B1 [eco_net $::eco_block c2_use_prior] B2 $any_prior] $target]
+set not_read [eco_cell sg13g2_nand2_1 [list A [eco_net $::eco_block c2_use_read] B $any_read] $target]
+set nonzero [eco_cell sg13g2_nand2_1 [list A $not_last_prior B $not_read] $target]
 set not_verify [eco_cell sg13g2_nand3b_1 [list A_N [eco_net $::eco_block {c2_mode\[0\]}] \
-  B [eco_net $::eco_block {c2_mode\[1\]}] C [eco_net $::eco_block c2_drain]] $::eco_spare]
-set flag [eco_cell sg13g2_nor2b_1 [list A $not_verify B_N $nonzero] $::eco_spare]
+  B [eco_net $::eco_block {c2_mode\[1\]}] C [eco_net $::eco_block c2_drain]] $target]
+set flag [eco_cell sg13g2_nor2b_1 [list A $not_verify B_N $nonzero] $target]
 
-set error_pin [[$::eco_block findInst {drain_err$_DFF_P_}] findITerm D]
 set unwritten [$error_pin getNet]
 $error_pin disconnect
-set error_in [eco_cell sg13g2_or2_1 [list A $unwritten B $flag] [[$error_pin getInst] getLocation]]
+set error_in [eco_cell sg13g2_or2_1 [list A $unwritten B $flag] $target]
 $error_pin connect $error_in
 utl::info FLW 963 "verify flag: $::eco_count cells added"

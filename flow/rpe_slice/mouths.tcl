@@ -7,33 +7,33 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set column_edge 0
-set sram_spans {}
+set ::column_edge 0
+set ::sram_spans {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    set column_edge [expr {max($column_edge, [$box xMax])}]
-    lappend sram_spans [list [$box yMin] [$box yMax]]
+    set ::column_edge [expr {max($::column_edge, [$box xMax])}]
+    lappend ::sram_spans [list [$box yMin] [$box yMax]]
   }
 }
-set sram_spans [lsort -integer -index 0 $sram_spans]
+set ::sram_spans [lsort -integer -index 0 $::sram_spans]
 set mouth_x {}
 foreach row [$block getRows] {
   set row_start [[$row getBBox] xMin]
-  if {$row_start >= $column_edge && ($mouth_x eq {} || $row_start < $mouth_x)} {
+  if {$row_start >= $::column_edge && ($mouth_x eq {} || $row_start < $mouth_x)} {
     set mouth_x $row_start
   }
 }
-set core [$block getCoreArea]
+set ::column_core [$block getCoreArea]
+set ::column_dbu $dbu
 
 # regions: east of the column, or the gap above the n-th SRAM
 proc column_region {x y} {
-  global column_edge sram_spans
-  if {$x >= $column_edge} {
+  if {$x >= $::column_edge} {
     return east
   }
   set below 0
-  foreach span $sram_spans {
+  foreach span $::sram_spans {
     if {$y >= [lindex $span 1]} {
       incr below
     }
@@ -42,7 +42,6 @@ proc column_region {x y} {
 }
 
 proc pin_region {iterm} {
-  global dbu
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -51,9 +50,9 @@ proc pin_region {iterm} {
     # an SRAM pin faces the gap beside the edge it sits on
     set body [$inst getBBox]
     if {$y - [$body yMin] < [$body yMax] - $y} {
-      set y [expr {[$body yMin] - $dbu}]
+      set y [expr {[$body yMin] - $::column_dbu}]
     } else {
-      set y [expr {[$body yMax] + $dbu}]
+      set y [expr {[$body yMax] + $::column_dbu}]
     }
   }
   return [column_region $x $y]
@@ -61,9 +60,8 @@ proc pin_region {iterm} {
 
 # the middle of each gap, where its buffer stands
 proc region_middle {region} {
-  global sram_spans core
-  set low [expr {$region == 0 ? [$core yMin] : [lindex $sram_spans [expr {$region - 1}] 1]}]
-  set high [expr {$region == [llength $sram_spans] ? [$core yMax] : [lindex $sram_spans $region 0]}]
+  set low [expr {$region == 0 ? [$::column_core yMin] : [lindex $::sram_spans [expr {$region - 1}] 1]}]
+  set high [expr {$region == [llength $::sram_spans] ? [$::column_core yMax] : [lindex $::sram_spans $region 0]}]
   return [expr {($low + $high) / 2}]
 }
 

@@ -190,3 +190,80 @@ design.
        synchronous clear. Data synchronizers have one stage more than the
        indicator's, so the clear arrives first.
      - ``+test=engine_reset``, ``+test=ahb_reset``
+
+Late change
+-----------
+
+The late change of the specification (section Late change) was reviewed
+before its patch was written, against the requirements, the slice pipeline
+and the routed slice of run R05. The plan was fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A detector on ``old_p`` and ``old_q`` starts where they enter the
+       rebuild multiply, 6.2 to 6.9 ns after the edge at the slow corner,
+       and must gather 128 bits into the single flop ``drain_err``, up to
+       1,000 um away. It was estimated to miss setup by about 0.8 ns.
+     - high
+     - The detector is built from the forwarding select's registers:
+       ``(c2_use_last & |last) | (c2_use_prior & |prior) | (c2_use_read &
+       |read)`` over both words, which equals ``|old_p | |old_q``. Its trees
+       start at register outputs. The RTL line is unchanged, and equivalence
+       is checked against it.
+     - sign-off of ``rpe_slice_eco`` (equiv, slack), flat timing
+   * - L2
+     - The rows kept free beside the SRAM column's middle are 685 um from
+       ``drain_err`` and the C2 registers, which were placed above the
+       column. Cells there would add about 1 ns of wire.
+     - low
+     - The first two levels of each tree stand beside their registers in
+       the bands, the last levels and the gating beside ``drain_err``, in
+       filler sites. The reserved rows are not used.
+     - sign-off of ``rpe_slice_eco`` (frozen placement, slack)
+   * - L3
+     - ``c2_unwritten`` and ``drain_err`` also feed scan inputs. A gate put
+       on the whole net would put the flag into a chain.
+     - low
+     - The ECO moves only ``drain_err/D`` to the new gate and adds loads
+       without splitting nets.
+     - scan flush of the ECO netlists
+   * - L4
+     - The testbench model predicted ``res_err`` only for unwritten words,
+       and four verify drains of the existing runs drain inconsistent
+       stripes, so the bench would fail on the patched design. No case had a
+       consistent stripe with one bad byte.
+     - medium
+     - The model and the testbench model flag a verify drain whose written P
+       or Q is nonzero. New runs cover a consistent stripe, one bad byte in
+       each slice and byte half, stored P only and Q only, and the first and
+       last address.
+     - ``+test=verify``, ``+test=verify_stalls``, ``tests/test_model.py``
+   * - L5
+     - The plan's "few pipeline flops" would give each word the flag of the
+       command one cycle earlier if a detector flop fed ``drain_err``.
+     - medium
+     - The change adds no flop. The flag joins ``drain_err`` in the C3
+       output register.
+     - ``+test=verify`` (accumulates of another unit between drain reads)
+   * - L6
+     - The interface defined status bit 14 and ``res_err`` as an unwritten
+       word only. A verify drain of an empty unit returns the same status
+       as a failed verify.
+     - low
+     - The interface states both meanings and that an unwritten word fails
+       a verify.
+     - ``+test=verify`` (verify of an empty unit)
+
+Forwarding into the verified word, back-to-back drains of different types,
+``res_ready`` stalls with a full staging buffer, the path of the flag to the
+status word and ``RESULT_ERRORS`` (counted once per drain), the drain-type
+gating, the coefficients, reset and hold were worked through as well and
+needed no change.

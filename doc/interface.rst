@@ -302,7 +302,9 @@ in the cycle after the last accumulate command of its unit has left the
 write-back sequencer and no other drain is active, in the order in which the
 drains were accepted. The unit closes when the drain's last read has issued.
 A drain of a unit with no accumulate returns zero words, each with
-``res_err``.
+``res_err``. With the late change (Pacaya-RPE specification, section Late
+change), a verify drain also sets ``res_err`` for every word whose P or Q is
+nonzero, so an unwritten word and an inconsistent word both fail a verify.
 
 Egress stream
 -------------
@@ -357,7 +359,8 @@ episode returns a status word as well.
    * - 14
      - ``res_err``
      - drain read a word that no accumulate had written since the unit
-       opened
+       opened, or, with the late change, a verify drain read a word whose P
+       or Q is nonzero
    * - 15
      - ``op_err``
      - invalid descriptor
@@ -618,7 +621,9 @@ bytes of each result beat.
      - result bytes: out0 of the head entry, then out1 of the same entry
    * - ``res_err``
      - out
-     - the entry's word had not been written since its unit opened
+     - the entry's word had not been written since its unit opened, or, with
+       the late change, the entry is from a verify drain and its P or Q is
+       nonzero
 
 An accumulate merges P ^= d when the merge select includes P and Q ^= coef*d
 when it includes Q. The first accumulate of a word after its unit opened takes

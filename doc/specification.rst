@@ -530,8 +530,11 @@ merge and hold delay cells sit in the band under its SRAM pins. A band is
 about 100 um tall between the SRAM edges (101.17 um as built, R02), and the
 SRAM halo is at most 10 um (10 um as built).
 The logic column on the pin side holds the command registers, the control, the
-rebuild multiply and the staging buffer, with free rows kept near the C3 logic
-for the late change. All signal pins are on that edge, on Metal3 and Metal5.
+rebuild multiply and the staging buffer. A partial blockage at 30% beside the
+column's middle keeps free rows for a later change. The placer put the C2 and
+C3 control registers above the column instead, so the late change uses filler
+sites near them (see `Late change`_). All signal pins are on that edge, on
+Metal3 and Metal5.
 
 .. list-table::
    :header-rows: 1
@@ -698,18 +701,33 @@ After sign-off, a verify drain must flag any nonzero partial-parity byte on
 the slice's ``res_err`` while still sending its beats. On a verify drain the
 stored P and Q have been accumulated like data, so a consistent stripe leaves
 both words zero. The verify type already reaches the slice with each drain
-command, and ``res_err`` already travels with each result beat into the
-status word of its drain.
+command (``cmd_mode`` 2 with ``cmd_drain``), and ``res_err`` already travels
+with each result entry into the status word of its drain.
 
-The change adds a nonzero detector over the eight P bytes and eight Q bytes
-of the word where they enter the rebuild multiply in C3, after the forwarding
-select. Its output is gated by the verify type and joins ``res_err`` in the C3
-output register. It is about 60 gates and a few pipeline flops, well below the
-limit of 2% of the slice's cells (about 300 of 15,000). It is made as a script
-on the signed-off, routed slice database, with the new cells in free sites of
-the rows kept near C3, and the outline and pins unchanged. The frozen RTL and
-flow scripts stay as they are, so the database before the change can still be
-rebuilt, and the RTL change is kept as a patch that is applied to a copy. The
-top is then closed flat again with the changed slice. After the change,
-``res_err`` of a verify drain also reports a nonzero word, in the status word
-and in ``RESULT_ERRORS``.
+In RTL the change is one line. ``drain_err`` in the C3 output register takes
+``c2_unwritten || (c2_drain && c2_mode == DRAIN_VERIFY && (|old_p || |old_q))``,
+where ``old_p`` and ``old_q`` are the words after the forwarding select. No
+flop is added, since a flag registered one stage earlier would belong to the
+command before. The patch is kept in ``eco/`` and applied to a copy, so the
+frozen RTL and flow still rebuild the signed-off slice.
+
+In the layout the forwarding select no longer exists as a net. It was merged
+into the write-back merge and the rebuild multiply, whose inputs reach the
+logic column late in the cycle. The detector is therefore built from the
+select's registers, as ``(c2_use_last & |last) | (c2_use_prior & |prior) |
+(c2_use_read & |read)`` over both words, which is the same function. Each of
+the three 128-bit trees is a level of NOR4 and a level of NAND4 beside its
+registers in the bands, a NOR4 for each band and a NAND2. The gating by the
+select, the drain type and ``c2_unwritten`` stands beside ``drain_err``,
+which was placed with the C2 registers above the SRAM column. The rows kept
+free beside the column's middle turned out 685 um from there and are not
+used. The change is 135 cells, with the buffers that the repair on the routed
+layout adds for slew and fanout, against the limit of 2% of the slice's
+13,935 logic cells (278). Outline and pins are unchanged, and only the pin
+``drain_err/D`` changes its net, since the register nets also feed scan
+inputs. The top is then closed again with the changed slice's views.
+
+After the change, ``res_err`` of a verify drain also reports a word whose P
+or Q is nonzero, in the status word and in ``RESULT_ERRORS``. A verify drain
+of a word that no accumulate wrote reports it as before, so an unwritten word
+fails a verify.

@@ -28,9 +28,22 @@ foreach inst [$block getInsts] {
 source $::env(REPAIR_ROUTE_TCL)
 global_route -start_incremental
 
-# a scripted change of the netlist, such as an ECO, goes in ahead of the repair
+# a scripted change of the netlist, such as an ECO, goes in ahead of the repair. an ECO repairs
+# only its own cells and nets, so the cells and nets it found stay as they were
 if {[info exists ::env(REPAIR_PATCH_TCL)]} {
+  set kept_nets {}
+  foreach net [$block getNets] {
+    lappend kept_nets $net
+  }
   source $::env(REPAIR_PATCH_TCL)
+  foreach inst [$block getInsts] {
+    if {[info exists before([$inst getName])]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net $kept_nets {
+    $net setDoNotTouch 1
+  }
 }
 
 # clock sinks far from their tree buffer
@@ -137,7 +150,7 @@ foreach line [split [read $report] "\n"] {
     continue
   }
   set inst [$block findInst $name]
-  if {$inst eq "NULL" || ![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$inst getMaster] getName] -> kind size]} {
+  if {$inst eq "NULL" || [$inst isDoNotTouch] || ![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$inst getMaster] getName] -> kind size]} {
     continue
   }
   set stronger ${kind}_[expr {2 * $size}]
@@ -151,6 +164,14 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+if {[info exists kept_nets]} {
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net $kept_nets {
+    $net setDoNotTouch 0
+  }
+}
 
 # only new and resized cells move
 set kept {}
@@ -192,12 +213,16 @@ dict for {name net} $touched {
 }
 utl::info FLW 920 "$changed cells new, resized or moved, [dict size $touched] nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $out/eco_route_drc.rpt -verbose 1
 
-# antennas of the rerouted nets, which can come back after each new route
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+# a round that changed nothing keeps its wiring
+if {$changed > 0} {
   detailed_route -output_drc $out/eco_route_drc.rpt -verbose 1
+
+  # antennas of the rerouted nets, which can come back after each new route
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $out/eco_route_drc.rpt -verbose 1
+  }
 }
 check_antennas -report_file $out/eco_antennas.log
 

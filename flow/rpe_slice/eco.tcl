@@ -72,11 +72,13 @@ proc any_bit {words target} {
   }
 
   # the low halves of both words face band a, the high halves band b
+  # a buffer drives each band's result up to the flag, 400 to 800 um away
   set level3 {}
   foreach group [list [concat [lrange $level2 0 1] [lrange $level2 4 5]] [concat [lrange $level2 2 3] [lrange $level2 6 7]]] {
     lassign $group a b c d
     set location [centre [list [lindex $a 1] [lindex $b 1] [lindex $c 1] [lindex $d 1]]]
-    lappend level3 [eco_cell sg13g2_nor4_1 [list A [lindex $a 0] B [lindex $b 0] C [lindex $c 0] D [lindex $d 0]] $location]
+    set none [eco_cell sg13g2_nor4_1 [list A [lindex $a 0] B [lindex $b 0] C [lindex $c 0] D [lindex $d 0]] $location]
+    lappend level3 [eco_cell sg13g2_buf_8 [list A $none] $location]
   }
   return [eco_cell sg13g2_nand2_1 [list A [lindex $level3 0] B [lindex $level3 1]] $target]
 }

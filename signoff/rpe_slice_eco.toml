@@ -15,20 +15,8 @@ reason = "the late change adds its cells in free sites and moves no signed-off c
 # the late change may add, remove, resize or move at most 2% as many instances as the signed-off
 # slice has logic cells (logic_cells of its sign-off, 13,935 at RTL freeze, so 278). that count is
 # the synthesized netlist less its buffers, ties and SRAMs, and leaves out every cell the flow adds:
-# clock tree, repair buffers, ties, fill, taps and antenna diodes. each figure is held to the whole
-# allowance here, and scripts/checks/eco_size.py holds their sum to it
+# clock tree, repair buffers, ties, fill, taps and antenna diodes
 [[goal]]
-figure = "cells_added"
-max = 278
-
-[[goal]]
-figure = "cells_removed"
-max = 278
-
-[[goal]]
-figure = "cells_resized"
-max = 278
-
-[[goal]]
-figure = "cells_moved"
+figure = "eco_instances"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
 max = 278

@@ -20,7 +20,10 @@ case $level in
       REPAIR_FAST_LIBS="$platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib"
       REPAIR_ROUTE_TCL="$root/flow/rpe_slice/global_route.tcl" REPAIR_STUB_SLEW="${REPAIR_STUB_SLEW-0.8}"
       FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2")
-    rounds=(repair)
+    # one round times its own new nets without wires. on the clean rebuild (runs R08) that left
+    # -0.354 ns of setup and an SRAM address pin at 0.640 ns of slew, so a second round repairs
+    # from the first one's extraction
+    rounds=(repair_1 repair)
     ;;
   pacaya_rpe)
     # the clock slew limit is 150 ps at the typical corner, and the slow corner's slew is the larger

@@ -41,6 +41,7 @@ esac
 if [ -n "${REPAIR_ROUNDS:-}" ]; then
   read -r -a rounds <<< "$REPAIR_ROUNDS"
 fi
+patch=${REPAIR_PATCH_TCL:-}
 from=${REPAIR_START:-base}
 first=$from
 netlist=${REPAIR_NETLIST:-$results/base/1_2_yosys.v}
@@ -51,7 +52,13 @@ for variant in "${rounds[@]}"; do
   sed 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' "$results/$from/6_final.spef" > "$results/$variant/base_slow.spef"
   sed 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' "$results/$from/6_final.spef" > "$results/$variant/base_fast.spef"
 
-  env "${settings[@]}" REPAIR_FROM="$results/$from" REPAIR_TO="$results/$variant" \
+  # an ECO's patch goes into its first round, and the later rounds only resize
+  round=()
+  if [ -n "$patch" ]; then
+    round=(REPAIR_PATCH_TCL="$patch")
+    [ "$variant" = "${rounds[0]}" ] || round=(REPAIR_SIZE_ONLY=1)
+  fi
+  env -u REPAIR_PATCH_TCL "${settings[@]}" "${round[@]}" REPAIR_FROM="$results/$from" REPAIR_TO="$results/$variant" \
     REPAIR_SPEF_SLOW="$results/$variant/base_slow.spef" REPAIR_SPEF_FAST="$results/$variant/base_fast.spef" \
     openroad -no_init -exit "$root/flow/common/repair_routed.tcl" \
     2>&1 | tee "$work/logs/ihp-sg13g2/$level/$variant/5_4_repair.log"

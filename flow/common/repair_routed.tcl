@@ -135,10 +135,15 @@ if {[info exists ::env(REPAIR_STUB_SLEW)] && $::env(REPAIR_STUB_SLEW) ne ""} {
   utl::info FLW 921 "$count long nets buffered beside their drivers"
 }
 
-repair_design -slew_margin 20 -cap_margin 10 -verbose
+# a later round of an ECO only resizes cells, so that the signed-off nets keep their buffering
 set setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 0.2}]
 set hold_margin [expr {[info exists ::env(REPAIR_HOLD_MARGIN)] ? $::env(REPAIR_HOLD_MARGIN) : 0.05}]
-repair_timing -setup -setup_margin $setup_margin -verbose
+if {[info exists ::env(REPAIR_SIZE_ONLY)]} {
+  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -verbose
+} else {
+  repair_design -slew_margin 20 -cap_margin 10 -verbose
+  repair_timing -setup -setup_margin $setup_margin -verbose
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # repair_design can leave a weak buffer or inverter on a long net over its capacitance limit. such

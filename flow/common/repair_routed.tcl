@@ -20,6 +20,7 @@ source $::env(REPAIR_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
+set round_name [file tail $out]
 remove_fillers
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -74,10 +75,10 @@ if {[info exists ::env(REPAIR_CLOCK_SLEW)]} {
     set dbu [$block getDbUnitsPerMicron]
     set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
     insert_buffer -buffer_cell [$cell getName] -load_pins $pins -location $location \
-      -buffer_name clkbuf_far_$count -net_name clknet_far_$count
+      -buffer_name clkbuf_far_${round_name}_$count -net_name clknet_far_${round_name}_$count
     set load [sta::sta_to_db_pin [lindex $pins 0]]
     [$load getNet] setSigType CLOCK
-    utl::info FLW 922 "$name: [llength $pins] far clock sinks moved to clkbuf_far_$count"
+    utl::info FLW 922 "$name: [llength $pins] far clock sinks moved to clkbuf_far_${round_name}_$count"
     incr count
   }
 }
@@ -121,8 +122,8 @@ if {[info exists ::env(REPAIR_STUB_SLEW)] && $::env(REPAIR_STUB_SLEW) ne ""} {
   set count 0
   foreach entry $long {
     lassign $entry net driver master
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] stub_buffer_$count]
-    set stub [odb::dbNet_create $block stub_net_$count]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] stub_buffer_${round_name}_$count]
+    set stub [odb::dbNet_create $block stub_net_${round_name}_$count]
     incr count
     lassign [$driver getAvgXY] found x y
     $inst setLocation $x $y

@@ -46,8 +46,10 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7500
 
 # floorplan
-# the top's scan-replaced cells take 673,100 um2 (6,283 flops and 5,614 ties among them), and
-# placement's buffers bring them to 770,000 um2. the wide realigners and the slices' buses need that
+# the top's scan-replaced cells take about 665,000 um2 (6,283 flops among them), and placement's
+# buffers bring them to 770,000 um2. the flops without a reset keep their reset pins tied high,
+# 5,560 pins on 4,423 shared tie cells (flow/common/ties.tcl, runs R08), and 26 tie-low cells
+# drive the constant outputs. the wide realigners and the slices' buses need that
 # at 55% of the rows or less to route, so 1,370,000 um2. the slices (1,115.04 x 892.08 um) stand
 # flush with the core's north, west and east edges, 20 um apart, inside 10 um edges. a 241 um south
 # band and a 438 um spine give those rows at a width of 1.3 times the height: 2,688.00 x 2,067.66 um

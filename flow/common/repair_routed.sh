@@ -19,6 +19,7 @@ case $level in
     settings+=(REPAIR_SLOW_LIBS="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib"
       REPAIR_FAST_LIBS="$platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib"
       REPAIR_ROUTE_TCL="$root/flow/rpe_slice/global_route.tcl" REPAIR_STUB_SLEW="${REPAIR_STUB_SLEW-0.8}"
+      REPAIR_GLOBAL_ROUTE_PARASITICS=1
       FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2")
     # one round times its own new nets without wires. on the clean rebuild (runs R08) that left
     # -0.354 ns of setup and an SRAM address pin at 0.640 ns of slew, so a second round repairs

@@ -136,6 +136,21 @@ if {[info exists ::env(REPAIR_STUB_SLEW)] && $::env(REPAIR_STUB_SLEW) ne ""} {
   utl::info FLW 921 "$count long nets buffered beside their drivers"
 }
 
+# once repair has moved a cell it times every net read from SPEF by wire load alone, which in the
+# slice hides the detours round the SRAM column (one round saw +0.218 ns where the extraction gave
+# -0.354 ns, runs R08). there the nets take a fresh global route's estimate and then the
+# extraction again, so that repair starts from the extracted timing and estimates only what it
+# changes from routes that take those detours
+if {[info exists ::env(REPAIR_GLOBAL_ROUTE_PARASITICS)]} {
+  global_route -end_incremental
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  read_spef -corner slow $::env(REPAIR_SPEF_SLOW)
+  read_spef -corner fast $::env(REPAIR_SPEF_FAST)
+  report_worst_slack -max -digits 3
+  global_route -start_incremental
+}
+
 # a later round of an ECO only resizes cells, so that the signed-off nets keep their buffering
 set setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 0.2}]
 set hold_margin [expr {[info exists ::env(REPAIR_HOLD_MARGIN)] ? $::env(REPAIR_HOLD_MARGIN) : 0.05}]

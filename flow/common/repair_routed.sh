@@ -19,12 +19,12 @@ case $level in
     settings+=(REPAIR_SLOW_LIBS="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib"
       REPAIR_FAST_LIBS="$platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib"
       REPAIR_ROUTE_TCL="$root/flow/rpe_slice/global_route.tcl" REPAIR_STUB_SLEW="${REPAIR_STUB_SLEW-0.8}"
-      REPAIR_GLOBAL_ROUTE_PARASITICS=1
       FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2")
     # one round times its own new nets without wires. on the clean rebuild (runs R08) that left
-    # -0.354 ns of setup and an SRAM address pin at 0.640 ns of slew, so a second round repairs
+    # -0.354 ns of setup and an SRAM address pin at 0.640 ns of slew, so a second round resizes
     # from the first one's extraction
     rounds=(repair_1 repair)
+    resize_later=1
     ;;
   pacaya_rpe)
     # the clock slew limit is 150 ps at the typical corner, and the slow corner's slew is the larger
@@ -53,11 +53,12 @@ for variant in "${rounds[@]}"; do
   sed 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' "$results/$from/6_final.spef" > "$results/$variant/base_slow.spef"
   sed 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' "$results/$from/6_final.spef" > "$results/$variant/base_fast.spef"
 
-  # an ECO's patch goes into its first round, and the later rounds only resize
+  # an ECO's patch goes into its first round. the later rounds of an ECO and of the slice only resize
   round=()
-  if [ -n "$patch" ]; then
-    round=(REPAIR_PATCH_TCL="$patch")
-    [ "$variant" = "${rounds[0]}" ] || round=(REPAIR_SIZE_ONLY=1)
+  if [ "$variant" = "${rounds[0]}" ]; then
+    [ -z "$patch" ] || round=(REPAIR_PATCH_TCL="$patch")
+  elif [ -n "$patch" ] || [ -n "${resize_later:-}" ]; then
+    round=(REPAIR_SIZE_ONLY=1)
   fi
   env -u REPAIR_PATCH_TCL "${settings[@]}" "${round[@]}" REPAIR_FROM="$results/$from" REPAIR_TO="$results/$variant" \
     REPAIR_SPEF_SLOW="$results/$variant/base_slow.spef" REPAIR_SPEF_FAST="$results/$variant/base_fast.spef" \

@@ -88,7 +88,7 @@ if {[info exists ::env(REPAIR_CLOCK_SLEW)]} {
 # breaks a capacitance limit, gets a strong buffer beside its driver, and the driver keeps only a
 # short stub. the top leaves this out: its 1,293 such buffers crowded the junction of band and
 # spine so that the reroute sent nets round the slices
-if {[info exists ::env(REPAIR_STUB_SLEW)] && $::env(REPAIR_STUB_SLEW) ne ""} {
+if {[info exists ::env(REPAIR_STUB_SLEW)] && $::env(REPAIR_STUB_SLEW) ne "" && ![info exists ::env(REPAIR_SIZE_ONLY)]} {
   report_check_types -max_capacitance -violators > $out/capacitance_before.rpt
   set over_cap {}
   set report [open $out/capacitance_before.rpt]
@@ -136,48 +136,60 @@ if {[info exists ::env(REPAIR_STUB_SLEW)] && $::env(REPAIR_STUB_SLEW) ne ""} {
   utl::info FLW 921 "$count long nets buffered beside their drivers"
 }
 
-# once repair has moved a cell it times every net read from SPEF by wire load alone, which in the
-# slice hides the detours round the SRAM column (one round saw +0.218 ns where the extraction gave
-# -0.354 ns, runs R08). there the nets take a fresh global route's estimate and then the
-# extraction again, so that repair starts from the extracted timing and estimates only what it
-# changes from routes that take those detours
-if {[info exists ::env(REPAIR_GLOBAL_ROUTE_PARASITICS)]} {
+set setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 0.2}]
+set hold_margin [expr {[info exists ::env(REPAIR_HOLD_MARGIN)] ? $::env(REPAIR_HOLD_MARGIN) : 0.05}]
+if {[info exists ::env(REPAIR_SIZE_ONLY)]} {
+  # once repair has moved a cell it times every net read from SPEF by wire load alone, which in the
+  # slice hides the detours round the SRAM column (a round saw +0.218 ns where the extraction gave
+  # -0.354 ns, runs R08). a later round therefore only resizes, so that the extraction stays true
+  # of every net, and estimates its moves from a fresh global route with the extraction read over
+  # it. 16 upsized cells took that database to +0.131 ns measured on the extraction
   global_route -end_incremental
   global_route -allow_congestion
   estimate_parasitics -global_routing
   read_spef -corner slow $::env(REPAIR_SPEF_SLOW)
   read_spef -corner fast $::env(REPAIR_SPEF_FAST)
   report_worst_slack -max -digits 3
-  global_route -start_incremental
-}
-
-# a later round of an ECO only resizes cells, so that the signed-off nets keep their buffering
-set setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 0.2}]
-set hold_margin [expr {[info exists ::env(REPAIR_HOLD_MARGIN)] ? $::env(REPAIR_HOLD_MARGIN) : 0.05}]
-if {[info exists ::env(REPAIR_SIZE_ONLY)]} {
   repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -verbose
+  read_spef -corner slow $::env(REPAIR_SPEF_SLOW)
+  read_spef -corner fast $::env(REPAIR_SPEF_FAST)
+  global_route -start_incremental
 } else {
   repair_design -slew_margin 20 -cap_margin 10 -verbose
   repair_timing -setup -setup_margin $setup_margin -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
 }
-repair_timing -hold -hold_margin $hold_margin -verbose
 
-# repair_design can leave a weak buffer or inverter on a long net over its capacitance limit. such
-# a driver gets the next stronger cell of its kind
-report_check_types -max_capacitance -violators > $out/capacitance_after.rpt
+# repair_design can leave a weak buffer or inverter on a long net over its capacitance or slew
+# limit. such a driver gets the next stronger cell of its kind
+report_check_types -max_capacitance -max_slew -violators > $out/capacitance_after.rpt
 set report [open $out/capacitance_after.rpt]
+set resized {}
 foreach line [split [read $report] "\n"] {
-  if {![regexp {^(\S+)/\S+\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+  if {![regexp {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} {
     continue
   }
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [$inst isDoNotTouch] || ![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$inst getMaster] getName] -> kind size]} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+    set iterm [[$iterm getNet] getFirstOutput]
+  }
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {$name in $resized || [$inst isDoNotTouch] || ![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$inst getMaster] getName] -> kind size]} {
     continue
   }
   set stronger ${kind}_[expr {2 * $size}]
   if {[[ord::get_db] findMaster $stronger] ne "NULL"} {
-    replace_cell $name $stronger
-    utl::info FLW 926 "$name: [[$inst getMaster] getName] for its capacitance"
+    utl::info FLW 926 "$name: $stronger for the load of [[$iterm getNet] getName]"
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    lappend resized $name
   }
 }
 close $report

@@ -9,6 +9,38 @@ The AHB-Lite slave and the interrupt are on the west edge, and the scan ports
 are on the north edge. The ports, formats and registers are specified in the
 Pacaya-RPE interface.
 
+Pins
+----
+
+The pins of the south and north edges are on Metal2 and Metal4, those of the
+west edge on Metal3. Positions are measured from the die's south-west corner
+(runs R08).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - edge
+     - pins
+     - position
+   * - south
+     - ``s_axis_*``, ``desc_*`` (ingress)
+     - x 539 to 1,324 um, west of the spine's middle
+   * - south
+     - ``clk``, ``rst_n``
+     - x 1,324 to 1,326 um, the spine's middle
+   * - south
+     - ``m_axis_*``, ``sts_*`` (egress)
+     - x 1,364 to 2,244 um, east of the spine's middle
+   * - west
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``,
+       ``hsize``, ``hburst``, ``hprot``, ``hwdata``, ``hready``,
+       ``hrdata``, ``hreadyout``, ``hresp``, ``irq``
+     - y 33 to 252 um, beside the south band
+   * - north
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - x 1,125 to 1,563 um, the spine's north end
+
 Clocks and resets
 -----------------
 

@@ -142,15 +142,16 @@ if {[info exists ::env(REPAIR_SIZE_ONLY)]} {
   # once repair has moved a cell it times every net read from SPEF by wire load alone, which in the
   # slice hides the detours round the SRAM column (a round saw +0.218 ns where the extraction gave
   # -0.354 ns, runs R08). a later round therefore only resizes, so that the extraction stays true
-  # of every net, and estimates its moves from a fresh global route with the extraction read over
-  # it. 16 upsized cells took that database to +0.131 ns measured on the extraction
+  # of every net (a pin swap would make it false), and estimates its moves from a fresh global
+  # route with the extraction read over it. 16 upsized cells took that database to +0.131 ns
+  # measured on the extraction
   global_route -end_incremental
   global_route -allow_congestion
   estimate_parasitics -global_routing
   read_spef -corner slow $::env(REPAIR_SPEF_SLOW)
   read_spef -corner fast $::env(REPAIR_SPEF_FAST)
   report_worst_slack -max -digits 3
-  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -verbose
+  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup" -skip_pin_swap -verbose
   read_spef -corner slow $::env(REPAIR_SPEF_SLOW)
   read_spef -corner fast $::env(REPAIR_SPEF_FAST)
   global_route -start_incremental

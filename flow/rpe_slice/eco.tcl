@@ -60,15 +60,18 @@ proc any_bit {words target} {
       lappend bits [eco_net $::eco_block [format {%s\[%d\]} $word $bit]]
     }
   }
+  # the 16 bits of a second-level gate spread over a third of the band, so the first level is
+  # the strong NOR4 and a buffer drives each second-level result on
   set level1 {}
   foreach {a b c d} $bits {
     set location [centre [lmap net [list $a $b $c $d] {driver_location $net}]]
-    lappend level1 [list [eco_cell sg13g2_nor4_1 [list A $a B $b C $c D $d] $location] $location]
+    lappend level1 [list [eco_cell sg13g2_nor4_2 [list A $a B $b C $c D $d] $location] $location]
   }
   set level2 {}
   foreach {a b c d} $level1 {
     set location [centre [list [lindex $a 1] [lindex $b 1] [lindex $c 1] [lindex $d 1]]]
-    lappend level2 [list [eco_cell sg13g2_nand4_1 [list A [lindex $a 0] B [lindex $b 0] C [lindex $c 0] D [lindex $d 0]] $location] $location]
+    set any [eco_cell sg13g2_nand4_1 [list A [lindex $a 0] B [lindex $b 0] C [lindex $c 0] D [lindex $d 0]] $location]
+    lappend level2 [list [eco_cell sg13g2_buf_4 [list A $any] $location] $location]
   }
 
   # the low halves of both words face band a, the high halves band b

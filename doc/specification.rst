@@ -44,46 +44,86 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 8 47 15
+   :widths: 30 8 38 12 12
 
    * - unit
      - level
      - contents
-     - planned cells
+     - first estimate (cells)
+     - synthesis (cells, R08)
    * - ``rpe_slice`` (``u_slice0`` to ``u_slice3``)
      - slice
      - pipeline, forwarding, written bitmap, rebuild multiply, staging
        buffer, four SRAMs
      - 15,000 each
-   * - ``rpe_ingress``
+     - 15,136 each
+   * - ``rpe_ingress`` (``u_ingress``)
      - top
      - eight strip contexts, tuple removal, repacking, guard and tag checks,
        ingress skid buffer
      - 5,500
-   * - ``rpe_egress``
+     - 21,712
+   * - ``rpe_egress`` (``u_egress``)
      - top
      - two result contexts, tuple insertion, guard generation, egress skid
        buffer
      - 3,500
-   * - ``rpe_sequencer``
+     - 10,910
+   * - ``rpe_sequencer`` (``u_seq``)
      - top
      - slot arbitration, credits, command fan-out, gather registers
      - 3,000
+     - 1,302
    * - ``rpe_context_table``, ``rpe_solver``, ``rpe_desc_port``,
-       ``rpe_status_queue``
+       ``rpe_status_queue`` (``u_ctx``, ``u_solver``, ``u_desc``,
+       ``u_status``)
      - top
      - unit states, drain coefficients, descriptor checks, status queue
      - 2,500
-   * - ``rpe_ahb_regs``
+     - 2,984
+   * - ``rpe_ahb_regs``, ``rpe_reset_sync`` (``u_regs``, ``u_reset_sync``)
      - top
-     - AHB-Lite slave, registers, clock-domain crossings
+     - AHB-Lite slave, registers, clock-domain crossings, engine reset
+       synchronizer
      - 2,500
+     - 2,023
+   * - top level
+     - top
+     - buffers in front of output ports, tie of the constant outputs
+     -
+     - 43
 
-The top's logic is planned at 17,000 cells and the block at about 77,000
-placed cells (first estimates). The first synthesis gave 15,140 cells for the
-slice at ``OUT_DEPTH`` 12 (13,935 logic cells) and 31,404 logic cells for the
-top's own logic, 40,166 with buffers and ties (R01). The ingress and the
-egress take most of the top, 13,605 and 8,383 cells.
+The first estimate was 17,000 cells for the top's own logic and about 77,000
+for the block. Synthesis gives 38,974 cells for the top's own logic, 11,175 of
+them buffers that the flow removes at the floorplan, and 15,136 for each
+slice. The plan is corrected to these counts: the top's own logic is planned
+at 39,000 cells and the block at about 100,000 before placement. The routed
+counts, with the clock trees, repair buffers and tie cells that the flow
+adds, are given in `Die`_. No function was cut to meet the first estimate,
+and no logic was added to reach a size. The counts are taken by
+``scripts/reports/unit_cells.py``, which assigns a gate without a unit name
+to the unit whose registers it feeds.
+
+The ingress exceeds its estimate most. It keeps one context for each of the
+eight strip identifiers, since up to eight strips can be in flight with their
+beats interleaved. A context holds 24 residual bytes, the running guard, the
+expected tags, the coefficient, the beat position and its error flags, 281
+bits in all, so the contexts take 2,248 of the unit's 3,195 flops, and the
+selects that load the residuals about 5,600 cells. The repacked beat is fed by
+the four repacking cases of a 256-bit beat and an eight-way select of the
+residuals (about 3,800 cells), the guard check needs the CRC16 remainder of
+every 256-bit beat (about 1,800 cells), and the input skid buffer holds two
+entries of 261 bits (522 flops and about 2,300 cells of select).
+
+The egress inserts the tuple by an eight-way select of 256 bits in front of
+its output skid buffer of two 261-bit entries, together about 4,900 cells,
+and needs the same CRC16 tree as the ingress (about 1,750 cells). The context
+group exceeds its joint estimate by a fifth. Its status queue holds 16 words
+of 17 bits in flops with two pushes in a cycle (1,659 cells), and the context
+table keeps four pending drain descriptors of 89 bits (892 cells). The
+sequencer and the AHB-Lite registers stay below their estimates, since the
+sequencer's 256-bit command and gather registers load through clock gates
+and need no select.
 
 SRAMs, clock gates and synchronizers are instantiated only through the
 wrappers ``rpe_sram_2p``, ``rpe_clock_gate``, ``rpe_sync`` and

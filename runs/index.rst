@@ -473,3 +473,41 @@ by up to 1.5 um, where the committed ``abstract.awk`` covers the whole
 outline. The capacitance resize after ``repair_timing`` was added before the
 third round, so the first two rounds ran without it. The rebuild by ``make
 signoff`` has not been run.
+
+R08 rebuild from a clean checkout, late change
+----------------------------------------------
+
+``make -j2 signoff THREADS=8`` ran on a fresh clone with an empty build
+folder. Four starts failed within minutes and were fixed before the run that
+is recorded here. The flow's own makefile failed under make's job server, so
+it now runs with ``-j1``. The slice's global route then overflowed Metal4 over
+the SRAMs (209 edges with tie cells shared over 50 um squares, 95 with 12 um
+squares, and 19 with no sharing at all). The overflow sat on a handful of nets
+whose pins lie in two gaps of the SRAM column far west of its open east end,
+such as ``c0_addr[0]`` (band A and the strip above the column at x = 259 um)
+and a clock-tree net between bands A and B. The global router does not find
+the 1.3 mm detour round the column and crosses the SRAMs, where Metal2 and
+Metal4 have no tracks. The R05 placement had happened to have no such net,
+and the port budgets changed after R05, so its placement could not be
+reproduced. ``flow/rpe_slice/mouths.tcl`` now gives each such net a buffer per
+gap at the column's east end (116 nets, 124 buffers), and Metal5, the least
+used layer, keeps 0.05 of its tracks in place of 0.15. Global routing of that
+placement then ended with no overflow. Tie cells are shared within 12 um
+squares only.
+
+The recorded run started on commit e43d207 at 02:26 and reached the slice's
+sign-off at 02:54, which failed setup by 0.354 ns (``c2_use_last`` to
+``drain_out0[60]``) and the slew limit of one SRAM address pin (0.640 ns
+against 0.595 ns). The repair session had timed the database at +0.218 ns:
+once the resizer moves a cell it times every net read from SPEF by wire load
+alone, which hides the detours round the SRAM column. The slice's repair now
+takes a second round that only resizes, timed on the first round's
+extraction with a fresh global route's estimate under it, so that the
+extraction stays true of every net. It upsized the select buffer that drove
+184 fF with 0.97 ns of delay and the driver of the SRAM pin. These scripts
+were pulled into the clean checkout between stages, the slice's repair stage
+was run again from its routed database, and the later slice stages were run
+by hand with the commands of the makefile. The top's flow, which had started
+at 03:08 with the first round's slice views, went on; its repair rounds read
+the final slice views.
+

@@ -183,6 +183,28 @@ foreach line [split [read $report] "\n"] {
   }
   set inst [$iterm getInst]
   set name [$inst getName]
+
+  # an SRAM output over its limit keeps only a short stub to a buffer beside it
+  if {[[$inst getMaster] isBlock] && [$iterm isOutputSignal]} {
+    set key $name/[[$iterm getMTerm] getName]
+    if {$key in $resized} {
+      continue
+    }
+    set net [$iterm getNet]
+    set buffer_name macro_buffer_${round_name}_[llength $resized]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $buffer_name]
+    set stub [odb::dbNet_create $block ${buffer_name}_net]
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $stub
+    [$buffer findITerm A] connect $stub
+    [$buffer findITerm X] connect $net
+    utl::info FLW 927 "$key: $buffer_name for the load of [$net getName]"
+    lappend resized $key
+    continue
+  }
   if {$name in $resized || [$inst isDoNotTouch] || ![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$inst getMaster] getName] -> kind size]} {
     continue
   }

@@ -32,9 +32,10 @@ case $level in
       REPAIR_FAST_LIBS="$platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $views/rpe_slice_fast.lib"
       REPAIR_ROUTE_TCL="$root/flow/pacaya_rpe/fastroute.tcl" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1
       REPAIR_CLOCK_SLEW=0.15 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8")
-    # a round's new nets are timed without wires, so each later round repairs from the extraction
-    # of the one before. three rounds closed the top (runs R07)
-    rounds=(repair_1 repair_2 repair)
+    # a round's new nets are timed without wires, so the second round repairs from the first one's
+    # extraction. on the clean rebuild (runs R08) it left no violation in the flow's report (+0.082
+    # ns, hold +0.049 ns), and a third round stopped in hold repair (RSZ-0074)
+    rounds=(repair_1 repair)
     ;;
 esac
 

@@ -78,7 +78,7 @@ slice-eco-views: slice-eco
 	VIEWS_VARIANT=eco flow/common/views.sh rpe_slice $(SLICE_WORK) $(ECO_VIEWS)
 
 top-eco: top-gds slice-eco-views
-	SLICE_VIEWS=$(ECO_VIEWS) SLICE_GDS=$(SLICE_ECO)/6_final.gds REPAIR_START=repair REPAIR_ROUNDS=eco \
+	SLICE_VIEWS=$(ECO_VIEWS) SLICE_GDS=$(SLICE_ECO)/6_final.gds REPAIR_START=repair REPAIR_ROUNDS=eco REPAIR_SIZE_ONLY=1 \
 	  THREADS=$(THREADS) flow/common/repair_routed.sh pacaya_rpe $(TOP_WORK) $(ECO_VIEWS)
 
 top-eco-views: top-eco

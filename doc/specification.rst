@@ -550,9 +550,15 @@ buffers, the eight ingress contexts and the egress residue. About 5,000 scan
 flops at 63.5 um2 (``sg13g2_sdfrbpq_1``) take 317,500 um2, which is 36% of the
 889,000 um2 of rows in the first estimate of the spine and band.
 
-The first synthesis gave the top's own logic 1.85 times its planned cells
-(see `Units`_). Its scan-replaced cells take 673,100 um2, and the buffers of
-placement bring them to about 770,000 um2. The wide realigners and the slices'
+Synthesis gives the top's own logic 38,974 cells against the first estimate
+of 17,000 (see `Units`_). Its scan-replaced cells take about 665,000 um2, and
+the buffers of placement bring them to about 770,000 um2. Routed, the top
+holds 44,563 cells of its own on 817,262 um2 (R08): 21,498 logic cells, 6,265
+flops, 34 clock gates, 12,317 buffers and inverters (9,659 of them added by
+the clock trees and repair) and 4,449 tie cells. Of the tie cells, 4,423 hold 5,560
+pins high, the reset pins of the 5,559 flops without a reset and the input of
+the reset synchronizer, each cell shared by up to eight pins within a 12 um
+square, and 26 drive the constant outputs low. The wide realigners and the slices'
 buses need these cells at 55% of the rows or less to route, so the spine and
 the south band were widened to 438 um and 241 um. The top's floorplan
 settings derive the outline from these figures in their comment.

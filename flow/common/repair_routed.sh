@@ -24,7 +24,7 @@ case $level in
     # -0.354 ns of setup and an SRAM address pin at 0.640 ns of slew, so a second round resizes
     # from the first one's extraction
     rounds=(repair_1 repair)
-    resize_later=1
+    resize_from=2
     ;;
   pacaya_rpe)
     # the clock slew limit is 150 ps at the typical corner, and the slow corner's slew is the larger
@@ -32,10 +32,12 @@ case $level in
       REPAIR_FAST_LIBS="$platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $views/rpe_slice_fast.lib"
       REPAIR_ROUTE_TCL="$root/flow/pacaya_rpe/fastroute.tcl" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1
       REPAIR_CLOCK_SLEW=0.15 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8")
-    # a round's new nets are timed without wires, so the second round repairs from the first one's
-    # extraction. on the clean rebuild (runs R08) it left no violation in the flow's report (+0.082
-    # ns, hold +0.049 ns), and a third round stopped in hold repair (RSZ-0074)
-    rounds=(repair_1 repair)
+    # a round's new nets are timed without wires, so each later round repairs from the extraction
+    # of the one before. on the clean rebuild (runs R08) the second round left -0.279 ns at the
+    # sign-off corner, and a full third round stopped in hold repair (RSZ-0074), so the third only
+    # resizes
+    rounds=(repair_1 repair_2 repair)
+    resize_from=3
     ;;
 esac
 
@@ -44,6 +46,7 @@ if [ -n "${REPAIR_ROUNDS:-}" ]; then
   read -r -a rounds <<< "$REPAIR_ROUNDS"
 fi
 patch=${REPAIR_PATCH_TCL:-}
+number=0
 from=${REPAIR_START:-base}
 first=$from
 netlist=${REPAIR_NETLIST:-$results/base/1_2_yosys.v}
@@ -54,11 +57,13 @@ for variant in "${rounds[@]}"; do
   sed 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' "$results/$from/6_final.spef" > "$results/$variant/base_slow.spef"
   sed 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' "$results/$from/6_final.spef" > "$results/$variant/base_fast.spef"
 
-  # an ECO's patch goes into its first round. the later rounds of an ECO and of the slice only resize
+  # an ECO's patch goes into its first round. the later rounds of an ECO, and the last round of
+  # each level, only resize
+  number=$((number + 1))
   round=()
-  if [ "$variant" = "${rounds[0]}" ]; then
+  if [ "$number" = 1 ]; then
     [ -z "$patch" ] || round=(REPAIR_PATCH_TCL="$patch")
-  elif [ -n "$patch" ] || [ -n "${resize_later:-}" ]; then
+  elif [ -n "$patch" ] || [ "$number" -ge "$resize_from" ]; then
     round=(REPAIR_SIZE_ONLY=1)
   fi
   env -u REPAIR_PATCH_TCL "${settings[@]}" "${round[@]}" REPAIR_FROM="$results/$from" REPAIR_TO="$results/$variant" \

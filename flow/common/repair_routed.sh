@@ -34,10 +34,12 @@ case $level in
       REPAIR_CLOCK_SLEW=0.15 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8")
     # a round's new nets are timed without wires, so each later round repairs from the extraction
     # of the one before. on the clean rebuild (runs R08) the second round left -0.279 ns at the
-    # sign-off corner, and a full third round stopped in hold repair (RSZ-0074), so the third only
-    # resizes
+    # sign-off corner, through CRC XNOR2 gates driving up to 165 fF with 2.1 ns of slew, and a full
+    # third round stopped in hold repair (RSZ-0074). the third round only resizes, and gives such
+    # drivers a strong buffer beside them
     rounds=(repair_1 repair_2 repair)
     resize_from=3
+    settings+=(REPAIR_SIZE_STUB_SLEW=1.5)
     ;;
 esac
 

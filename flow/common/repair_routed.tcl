@@ -88,7 +88,16 @@ if {[info exists ::env(REPAIR_CLOCK_SLEW)]} {
 # breaks a capacitance limit, gets a strong buffer beside its driver, and the driver keeps only a
 # short stub. the top leaves this out: its 1,293 such buffers crowded the junction of band and
 # spine so that the reroute sent nets round the slices
-if {[info exists ::env(REPAIR_STUB_SLEW)] && $::env(REPAIR_STUB_SLEW) ne "" && ![info exists ::env(REPAIR_SIZE_ONLY)]} {
+# a resize-only round takes stubs only from REPAIR_SIZE_STUB_SLEW, for drivers that have no
+# stronger size, such as the XNOR2 gates of the CRC trees
+if {[info exists ::env(REPAIR_SIZE_ONLY)]} {
+  if {[info exists ::env(REPAIR_SIZE_STUB_SLEW)]} {
+    set ::env(REPAIR_STUB_SLEW) $::env(REPAIR_SIZE_STUB_SLEW)
+  } else {
+    unset -nocomplain ::env(REPAIR_STUB_SLEW)
+  }
+}
+if {[info exists ::env(REPAIR_STUB_SLEW)] && $::env(REPAIR_STUB_SLEW) ne ""} {
   report_check_types -max_capacitance -violators > $out/capacitance_before.rpt
   set over_cap {}
   set report [open $out/capacitance_before.rpt]

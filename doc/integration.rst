@@ -165,70 +165,103 @@ must be low in functional mode.
 Hand-off views
 --------------
 
-``make handoff`` runs the full sign-off of both levels and then copies these
-views from the final databases into ``build/handoff``. Each Liberty view is
-written by ``flow/common/views.sh`` in an OpenROAD session with only its own
-corner loaded, from the routed database and its extracted parasitics (wire
-capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one), and
-from the SDC without its driving cells, so that no arc includes a driver of
-the clock port. The LEF is the abstract of the routed database.
+``make handoff`` runs the full sign-off and writes the views of both levels
+twice, as signed off into ``build/handoff/signed_off`` and after the late
+change into ``build/handoff/late_change`` (``flow/common/handoff.sh``). Each
+Liberty view is written by ``flow/common/views.sh`` in an OpenROAD session
+with only its own corner loaded, from the routed database and its extracted
+parasitics (wire capacitance scaled by 1.12 at the slow corner and 0.88 at the
+fast one), and from the SDC without its driving cells, so that no arc includes
+a driver of the clock port. The LEF is the abstract of the routed database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 30 48
+   :widths: 14 46 40
 
    * - view
-     - level
-     - file in ``build/handoff``
-     - copied from
+     - files, for ``rpe_slice`` and ``pacaya_rpe``
+     - made from
    * - GDS
-     - ``pacaya_rpe``
-     - ``pacaya_rpe.gds``
-     - ``build/flow/pacaya_rpe_final/results/ihp-sg13g2/pacaya_rpe/repair/6_final.gds``
-   * - GDS
-     - ``rpe_slice``
-     - ``rpe_slice.gds``
-     - ``build/flow/rpe_slice/results/ihp-sg13g2/rpe_slice/repair/6_final.gds``
+     - ``rpe_slice.gds``, ``pacaya_rpe.gds``
+     - ``6_final.gds`` of the level's final variant (``repair``, or ``eco``
+       after the late change)
    * - LEF
-     - ``pacaya_rpe``
-     - ``pacaya_rpe.lef``
-     - ``build/views/pacaya_rpe.lef``
-   * - LEF
-     - ``rpe_slice``
-     - ``rpe_slice.lef``
-     - ``build/views/rpe_slice.lef``
+     - ``rpe_slice.lef``, ``pacaya_rpe.lef``
+     - ``build/views``, or ``build/views_eco``
    * - Liberty
-     - ``pacaya_rpe``
-     - ``pacaya_rpe_slow.lib``, ``pacaya_rpe_typ.lib``, ``pacaya_rpe_fast.lib``
-     - ``build/views``
-   * - Liberty
-     - ``rpe_slice``
-     - ``rpe_slice_slow.lib``, ``rpe_slice_typ.lib``, ``rpe_slice_fast.lib``
-     - ``build/views``
+     - ``*_slow.lib``, ``*_typ.lib``, ``*_fast.lib``
+     - ``build/views``, or ``build/views_eco``
    * - netlist
-     - ``pacaya_rpe``
-     - ``pacaya_rpe.v``
-     - ``6_final.v`` beside the top's GDS
-   * - netlist
-     - ``rpe_slice``
-     - ``rpe_slice.v``
-     - ``6_final.v`` beside the slice's GDS
+     - ``rpe_slice.v``, ``pacaya_rpe.v``
+     - ``6_final.v`` beside the GDS
    * - SPEF
-     - ``pacaya_rpe``
-     - ``pacaya_rpe.spef``
-     - ``6_final.spef`` beside the top's GDS
-   * - SPEF
-     - ``rpe_slice``
-     - ``rpe_slice.spef``
-     - ``6_final.spef`` beside the slice's GDS
+     - ``rpe_slice.spef``, ``pacaya_rpe.spef``
+     - ``6_final.spef`` beside the GDS
    * - SDC
-     - both
-     - ``pacaya_rpe.sdc``, ``rpe_slice.sdc`` (func),
-       ``pacaya_rpe_shift.sdc``, ``rpe_slice_shift.sdc`` (shift)
+     - ``*.sdc`` (func), ``*_shift.sdc`` (shift)
      - ``constraints``
 
 The GDS of both levels is delivered before and after the late change, which is
 described in the Pacaya-RPE specification, section Late change.
+
+Late change
+-----------
+
+The late change flags a nonzero word of a verify drain on the slice's
+``res_err``. It was made by ``flow/rpe_slice/eco.sh`` on the routed, signed-off
+slice database, in two rounds: the first adds the detector and routes it with
+every signed-off cell and net held, and the second resizes what the first
+one's extraction shows short. Outline, pins, placement and clock tree of the
+slice are unchanged (the sign-off's frozen check), so the slice's abstract is
+the same and the top was closed again with the new timing views only. The
+RTL change is one line in ``rpe_slice.sv``, kept in ``eco/rtl.patch``, and
+the layout is equivalent to the patched RTL.
+
+.. list-table:: Instances changed by the late change (runs R08)
+   :header-rows: 1
+
+   * - class
+     - count
+   * - added: detector (NOR4, NAND4, NOR4 and NAND2 trees, buffers, gating)
+     - 165
+   * - added: buffer beside an SRAM output whose wire the reroute lengthened
+     - 1
+   * - resized
+     - 1
+   * - removed
+     - 0
+   * - moved
+     - 0
+   * - total, against 2% of the slice's 13,935 logic cells (278)
+     - 167
+
+.. list-table:: The slice before and after the late change (runs R08, slow corner for setup, fast for hold)
+   :header-rows: 1
+
+   * - figure
+     - as signed off
+     - after the late change
+   * - setup slack (ns)
+     - +0.119
+     - +0.097
+   * - hold slack (ns)
+     - +0.080
+     - +0.080
+   * - static IR drop
+     - 0.21%
+     - 0.21%
+   * - power on the workload (mW)
+     - 60.0
+     - 60.4
+   * - placed cells
+     - 20,476
+     - 20,643
+   * - cell area (um2)
+     - 383,261
+     - 386,268
+   * - DRC, LVS
+     - clean
+     - clean
 
 Power
 -----

@@ -36,10 +36,11 @@ case $level in
     # of the one before. on the clean rebuild (runs R08) the second round left -0.279 ns at the
     # sign-off corner, through CRC XNOR2 gates driving up to 165 fF with 2.1 ns of slew, and a full
     # third round stopped in hold repair (RSZ-0074). the third round only resizes, and gives such
-    # drivers a strong buffer beside them
+    # drivers on failing paths a strong buffer beside them where their slew passes 0.7 ns. with
+    # 1.5 ns on every path it buffered 302 nets and broke hold by 0.2 ns
     rounds=(repair_1 repair_2 repair)
     resize_from=3
-    settings+=(REPAIR_SIZE_STUB_SLEW=1.5)
+    settings+=(REPAIR_SIZE_STUB_SLEW=0.7)
     ;;
 esac
 

@@ -88,11 +88,13 @@ if {[info exists ::env(REPAIR_CLOCK_SLEW)]} {
 # breaks a capacitance limit, gets a strong buffer beside its driver, and the driver keeps only a
 # short stub. the top leaves this out: its 1,293 such buffers crowded the junction of band and
 # spine so that the reroute sent nets round the slices
-# a resize-only round takes stubs only from REPAIR_SIZE_STUB_SLEW, for drivers that have no
-# stronger size, such as the XNOR2 gates of the CRC trees
+# a resize-only round takes stubs only from REPAIR_SIZE_STUB_SLEW, and only on paths that miss
+# setup, for drivers that have no stronger size, such as the XNOR2 gates of the CRC trees
+set critical_only 0
 if {[info exists ::env(REPAIR_SIZE_ONLY)]} {
   if {[info exists ::env(REPAIR_SIZE_STUB_SLEW)]} {
     set ::env(REPAIR_STUB_SLEW) $::env(REPAIR_SIZE_STUB_SLEW)
+    set critical_only 1
   } else {
     unset -nocomplain ::env(REPAIR_STUB_SLEW)
   }
@@ -123,6 +125,9 @@ if {[info exists ::env(REPAIR_STUB_SLEW)] && $::env(REPAIR_STUB_SLEW) ne ""} {
       if {[[[$iterm getInst] getMaster] isBlock]} {
         set sram_load 1
       }
+    }
+    if {$critical_only && ($worst <= $::env(REPAIR_STUB_SLEW) || [get_property [sta::find_pin [$driver getName /]] slack_max] >= 0)} {
+      continue
     }
     if {$worst > $::env(REPAIR_STUB_SLEW) || [dict exists $over_cap [$driver getName /]] || ($sram_load && $worst > 0.5)} {
       lappend long [list $net $driver [expr {$sram_load ? "sg13g2_buf_16" : "sg13g2_buf_8"}]]

@@ -109,6 +109,20 @@ if {[info exists ::env(REPAIR_STUB_SLEW)] && $::env(REPAIR_STUB_SLEW) ne ""} {
     }
   }
   close $report
+
+  # nets with a load over its slew limit
+  report_check_types -max_slew -violators > $out/slew_before.rpt
+  set over_slew {}
+  set report [open $out/slew_before.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} {
+      set load [get_pins -quiet $pin]
+      if {$load ne "" && [[sta::sta_to_db_pin $load] getNet] ne "NULL"} {
+        dict set over_slew [[[sta::sta_to_db_pin $load] getNet] getName] 1
+      }
+    }
+  }
+  close $report
   set long {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
@@ -126,10 +140,12 @@ if {[info exists ::env(REPAIR_STUB_SLEW)] && $::env(REPAIR_STUB_SLEW) ne ""} {
         set sram_load 1
       }
     }
-    if {$critical_only && ($worst <= $::env(REPAIR_STUB_SLEW) || [get_property [sta::find_pin [$driver getName /]] slack_max] >= 0)} {
+    if {$critical_only && ![dict exists $over_slew [$net getName]] &&
+        ($worst <= $::env(REPAIR_STUB_SLEW) || [get_property [sta::find_pin [$driver getName /]] slack_max] >= 0)} {
       continue
     }
-    if {$worst > $::env(REPAIR_STUB_SLEW) || [dict exists $over_cap [$driver getName /]] || ($sram_load && $worst > 0.5)} {
+    if {$worst > $::env(REPAIR_STUB_SLEW) || [dict exists $over_cap [$driver getName /]] || [dict exists $over_slew [$net getName]] ||
+        ($sram_load && $worst > 0.5)} {
       lappend long [list $net $driver [expr {$sram_load ? "sg13g2_buf_16" : "sg13g2_buf_8"}]]
     }
   }

@@ -162,6 +162,91 @@ With ``test_mode`` high, ``rst_n`` drives the engine reset directly, so it
 must be held high while the chains shift. Both ``scan_en`` and ``test_mode``
 must be low in functional mode.
 
+Slice port budgets
+------------------
+
+Each slice pin has a window after the mean clock of the slice's registers,
+derived in the Pacaya-RPE specification, section Slice port budgets: an input
+must arrive between the minimum and the maximum, and an output leaves the top
+at most the maximum of the next cycle and asks no hold beyond the minimum.
+The margins are those of flat timing of both levels in the four placements
+(``scripts/timing/flat_sta.py``, functional mode, the worse of the slow and
+fast corners, R08). A negative margin is a budget missed, though hold and
+setup themselves are met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 10 24 10 10 10 10
+
+   * - ports
+     - dir
+     - min / max (ns)
+     - derived from
+     - ``u_slice0`` max / min
+     - ``u_slice1``
+     - ``u_slice2``
+     - ``u_slice3``
+   * - ``cmd_*``
+     - in
+     - 0 / 4.5
+     - 1.1 mm of buffered wire from the spine, 2.4 ns for clock skew and
+       detours
+     - +1.818 / +0.034
+     - +0.594 / +0.057
+     - +1.040 / -0.028
+     - +0.763 / +0.012
+   * - ``res_ready``
+     - in
+     - 0 / 4.5
+     - as the commands
+     - +1.294 / +0.484
+     - -0.028 / +0.817
+     - +1.338 / +0.442
+     - +0.146 / +0.758
+   * - ``rst_n``
+     - in
+     - 0 / 4.5
+     - released like a command input
+     - +2.762 / +0.434
+     - +1.996 / +0.680
+     - +2.384 / +0.541
+     - +2.161 / +0.628
+   * - ``scan_in`` (functional mode)
+     - in
+     - 0 / 5.5
+     - up to 1.5 mm from the north test ports (R07)
+     - +0.472 / +0.036
+     - +0.643 / +0.062
+     - +0.709 / +0.025
+     - +0.869 / -0.002
+   * - ``res_data``, ``res_err``
+     - out
+     - 0 / 4.0
+     - the command wire back to the gather register
+     - +2.067 / +0.098
+     - +1.857 / +0.130
+     - +2.078 / -0.022
+     - +2.117 / +0.229
+   * - ``res_valid``
+     - out
+     - 0 / 6.0
+     - the join into the gather clock gate's early enable (R06, R08)
+     - +0.891 / +0.150
+     - +0.497 / +0.281
+     - +0.992 / +0.138
+     - +0.764 / +0.211
+   * - ``scan_out`` (functional mode)
+     - out
+     - 0 / 5.0
+     - up to 1.5 mm to the north test ports (R07)
+     - +1.120 / +0.283
+     - +1.996 / +0.033
+     - +0.923 / +0.355
+     - +1.873 / +0.131
+
+In shift mode the scan ports have 0 / 15 ns and every other port keeps its
+functional window.
+
 Hand-off views
 --------------
 
@@ -274,3 +359,11 @@ of the block is held to 3% per rail measured from these strap ends, 1.5% in
 the top and 1.5% in the slices. The drop of the chip's mesh up to the strap
 ends is outside this budget. The block uses TopMetal2 for its grid, so no chip
 signals should be routed over it.
+
+The straps are 50 um apart, VSS at y = 21.34 + 50k um and VDD at
+y = 46.34 + 50k um, and their ends lie at x = 13.08 um on the west edge and
+x = 2,674.92 um on the east edge. Fed there, the static drop on the workload
+(runs R08) is 0.64% in the top and 0.21% in each slice, 0.85% together
+against 3%, and the worst DC current of any grid segment is 0.512 of the
+LEF limit in the top and 0.429 in the slice (0.426 after the late change).
+The block draws 323.9 mW on the workload at the typical corner.

@@ -637,13 +637,52 @@ output budget of 4.0 ns leaves 2.4 ns less that register's setup. The top
 drives ``res_ready`` from its own registers, so it has the budget of the
 command inputs.
 
-``res_valid`` has a budget of its own. The top combines the valids of all
-four slices, from both columns, into the enable of the gather clock gate, and
-that gate sees its clock about 1.1 ns ahead of the leaf registers. Flat timing
-of the routed design (runs R06) found this path taking 5.5 to 5.6 ns after the
-slice pin, against the 4.0 ns first given. ``res_valid`` comes straight from
-the staging buffer's valid register, about 1 ns after the slice's clock, so
-its budget is 6.0 ns and the slice keeps 1.275 ns.
+``res_valid`` has a budget of its own. The top joins the valids of all four
+slices, from both columns, into the enable of the gather clock gate, and that
+gate takes its clock from an early branch of the tree, 1.660 ns after the
+edge at the slow corner against 3.41 to 3.72 ns at the slices' registers
+(R08). Like every port budget it counts from the mean clock of the slice's
+registers, so the slice keeps 7.5 - 0.225 - 6.0 = 1.275 ns to its pin. The
+top's 6.0 ns cover the join, a four-input NAND of the valids, the AND with
+``res_ready``, the drivers of the pop and the wire to the gate, the gate's
+setup time of 0.359 ns and the gate clock's lead. Flat timing of R08
+(``scripts/timing/flat_sta.py``, which reports this path in each placement)
+gives these slacks at the gate's enable:
+
+.. list-table:: ``res_valid`` to the gather clock gate (ns, R08)
+   :header-rows: 1
+
+   * - placement
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - ``u_slice0``
+     - +1.171
+     - +5.083
+     - +4.832
+     - +1.995
+   * - ``u_slice1``
+     - +0.857
+     - +5.134
+     - +4.671
+     - +2.044
+   * - ``u_slice2``
+     - +1.464
+     - +4.858
+     - +4.904
+     - +1.938
+   * - ``u_slice3``
+     - +0.591
+     - +5.526
+     - +4.618
+     - +2.166
+
+No placement is within 0.1 ns of failing, so the join stays on the clock
+gate's enable and the valids are not registered in the spine. The least
+slack is ``u_slice3``'s, the north slice of the east column, whose valid
+leaves the slice 5.19 ns after the edge because its output buffer drives the
+longest wire to the join.
 
 In functional mode the chains run to and from the top's test ports on the
 north edge over up to 1.5 mm of wire. Flat timing (runs R07) found the chain
@@ -651,9 +690,12 @@ inputs 5.0 ns after the clock at the slice pins and the chain outputs needing
 4.0 ns outside, so their budgets are 5.5 ns and 5.0 ns. The chain ends are the
 scan pins of single flops.
 
-The minimum of 0 makes the slice meet
-hold at its ports without help from the wire. Because the pins face the spine
-in both orientations, the budgets hold for all four placements.
+The minimum of 0 makes the slice meet hold at its ports without help from
+the wire. The pins face the spine in both orientations, and the top's tree
+evens out the slices' clock pins (``flow/pacaya_rpe/slice_clocks.tcl``), so
+the slices' mean register clocks lie within 0.31 ns of each other at the slow
+corner (R08). Flat timing of R08 finds every budget held in the four
+placements except by at most 0.030 ns (``signoff/pending``, flat_sta).
 
 .. list-table::
    :header-rows: 1

@@ -73,6 +73,33 @@ router's count. The record of each run follows the table.
      - 0
      - 0
      - 829,140 um2 of cells
+   * - `R08 rebuild from a clean checkout, late change`_
+     - rpe_slice
+     - GDS, full sign-off: SIGNOFF PASS
+     - +0.119
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 20,476 cells, 383,261 um2 of cells
+   * - `R08 rebuild from a clean checkout, late change`_
+     - rpe_slice, late change
+     - ECO, full sign-off: SIGNOFF PASS
+     - +0.097
+     - 0
+     - +0.080
+     -
+     - 0
+     - 20,643 cells, 167 instances changed
+   * - `R08 rebuild from a clean checkout, late change`_
+     - pacaya_rpe
+     - repair in three rounds, full sign-off: 28 pass; fails clocks, electrical
+     - +0.187
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 45,458 cells, 822,368 um2 of cells
    * - `R04 bench and mutants`_
      - both
      - RTL bench, coverage, mutants
@@ -487,27 +514,184 @@ whose pins lie in two gaps of the SRAM column far west of its open east end,
 such as ``c0_addr[0]`` (band A and the strip above the column at x = 259 um)
 and a clock-tree net between bands A and B. The global router does not find
 the 1.3 mm detour round the column and crosses the SRAMs, where Metal2 and
-Metal4 have no tracks. The R05 placement had happened to have no such net,
-and the port budgets changed after R05, so its placement could not be
-reproduced. ``flow/rpe_slice/mouths.tcl`` now gives each such net a buffer per
-gap at the column's east end (116 nets, 124 buffers), and Metal5, the least
-used layer, keeps 0.05 of its tracks in place of 0.15. Global routing of that
-placement then ended with no overflow. Tie cells are shared within 12 um
-squares only.
+Metal4 have no tracks. The R05 placement had no such net, and the port
+budgets changed after R05, so that placement could not be reproduced.
+``flow/rpe_slice/mouths.tcl`` now gives each such net a buffer per gap at the
+column's east end (116 nets, 124 buffers), and Metal5, the least used layer,
+keeps 0.05 of its tracks for the detailed router in place of 0.15. Global
+routing then ended with no overflow. Tie cells are shared within 12 um squares
+only.
 
-The recorded run started on commit e43d207 at 02:26 and reached the slice's
-sign-off at 02:54, which failed setup by 0.354 ns (``c2_use_last`` to
-``drain_out0[60]``) and the slew limit of one SRAM address pin (0.640 ns
-against 0.595 ns). The repair session had timed the database at +0.218 ns:
-once the resizer moves a cell it times every net read from SPEF by wire load
-alone, which hides the detours round the SRAM column. The slice's repair now
-takes a second round that only resizes, timed on the first round's
-extraction with a fresh global route's estimate under it, so that the
-extraction stays true of every net. It upsized the select buffer that drove
-184 fF with 0.97 ns of delay and the driver of the SRAM pin. These scripts
-were pulled into the clean checkout between stages, the slice's repair stage
-was run again from its routed database, and the later slice stages were run
-by hand with the commands of the makefile. The top's flow, which had started
-at 03:08 with the first round's slice views, went on; its repair rounds read
-the final slice views.
+The recorded run started on commit e43d207 at 02:26. The slice's sign-off at
+02:54 failed setup by 0.354 ns (``c2_use_last`` to ``drain_out0[60]``) and the
+slew limit of one SRAM address pin (0.640 ns against 0.595 ns), where the
+repair session had timed the database at +0.218 ns. Once the resizer has
+moved a cell, it times every net read from SPEF by wire load alone, which
+hides the detours round the SRAM column. Each level's repair stage now ends
+with a round that only resizes, timed on the previous round's extraction with
+a fresh global route's estimate under it, so that the extraction stays true
+of every net (commit b92dd37 and later). On the slice that round upsized the
+select buffer that drove 184 fF with 0.97 ns of delay and the driver of the
+SRAM pin. The top's second round left -0.279 ns at the sign-off corner
+through CRC XNOR2 gates, the only size of their kind, driving up to 165 fF,
+and a third full round stopped in hold repair with RSZ-0074. Its third round
+therefore resizes only and buffers the drivers of failing paths whose slew
+passes 0.7 ns (12 nets). A first try with 1.5 ns on every net buffered 302
+nets and broke hold by 0.202 ns.
+
+These scripts were pulled into the clean checkout between stages, and the
+stages after the failure were run by hand with the makefile's commands, from
+the same build folder: the slice's repair stage from its routed database, its
+views and sign-off, the late change, the top's repair rounds from its routed
+database, and the sign-offs. The top's flow through routing ran unchanged
+from 03:08 with the views of the slice's first repair round, whose abstract
+equals the final one.
+
+.. list-table:: Stage times, 8 threads (slice) and 8 to 10 threads (top)
+   :header-rows: 1
+
+   * - stage
+     - rpe_slice
+     - pacaya_rpe
+   * - synthesis
+     - 21 s
+     - 37 s
+   * - floorplan, placement
+     - 2 min 17 s
+     - 6 min 16 s
+   * - clock tree
+     - 36 s
+     - 2 min 57 s
+   * - global route
+     - 1 min 36 s
+     - 5 min 7 s
+   * - detailed route
+     - 7 min 40 s
+     - about 60 min
+   * - repair on the routed layout
+     - 2 rounds, about 30 min
+     - 3 rounds, about 75 min
+   * - sign-off
+     - 16 min (15 in DRC)
+     - see below
+
+The slice's full sign-off (``signoff run signoff/rpe_slice.toml --record``)
+passed::
+
+  PASS  slack        42 of 42 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  drc          3 of 3 items passed, 971 s
+  SIGNOFF PASS rpe_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.119 ns, hold +0.080 ns, 0.21% of static IR drop and 60.0 mW on
+the workload, on 20,476 placed cells (383,261 um2).
+
+The late change (``flow/rpe_slice/eco.sh``) ran on that database from commit
+8585fab. Its first trial cost 0.36 ns on the forwarding path, and its first
+tree levels drove 96 and 100 fF with up to 2.5 ns of slew, so the trees got a
+strong first level and buffers after the second, and the second round
+resizes only. The reroute lengthened the wire of one SRAM output
+(``u_sram_p_hi`` ``A_DOUT[18]``, 65.97 fF against 64 fF), which now gets a
+buffer beside the pin. The sign-off (``signoff run signoff/rpe_slice_eco.toml
+--record``) passed::
+
+  PASS  frozen       5 of 5 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  bench        15 of 15 items passed
+  PASS  goals        3 of 3 items passed
+  SIGNOFF PASS rpe_slice_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with 166 cells added, 1 resized, none removed or moved (167 against 278),
+setup +0.097 ns, hold +0.080 ns, 0.21% of IR drop and 60.4 mW.
+
+The top's three repair rounds (``runs/r08_repair.txt``) changed 231, 31 and 15
+cells. Its full sign-off (``signoff run signoff/pacaya_rpe.toml --record``)
+ended::
+
+  FAIL  electrical   17 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 1 pins over; worst _55032_/B 2.511 ns (at most 2.507)
+  PASS  slack        42 of 42 items passed
+  FAIL  clocks       15 of 16 items passed
+        fail port_skew/func/slow_1p08V_125C/clk: 0.51528 ns (at most 0.5), u_seq.gb_data[201]$_DFF_P_/CLK at 3.257, mean 3.773; 1 of 1801 port registers over
+  PASS  drc          3 of 3 items passed, 1963 s
+  SIGNOFF FAIL pacaya_rpe (not signed off): 28 passed; failed: clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
+with setup +0.187 ns, hold +0.049 ns, clock-pin slew 110.4 ps, 0.64% of IR
+drop, 323.9 mW on the workload and 822,368 um2 of cells, DRC and LVS clean.
+The slew miss is a net that the third round's reroute lengthened, and the
+top's re-closure after the late change buffered it. The port skew miss is one
+gather register on an early branch of the gated gather tree; R07 met the bar
+with the same tree. A fourth round, or a buffer in that register's clock
+branch, was not run in the time of this run.
+
+The top's re-closure after the late change (variant ``eco``, one round that
+only resizes, with the slice's new views and GDS) changed three cells,
+buffered the net of the slew miss and rerouted seven nets. @@TOPECOREC@@
+
+The slice clock pins and the slices' mean register clocks, before (R07) and
+after (R08) ``flow/pacaya_rpe/slice_clocks.tcl``, from
+``scripts/reports/slice_clock_pins.tcl`` and flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ns)
+     - ``u_slice0``
+     - ``u_slice1``
+     - ``u_slice2``
+     - ``u_slice3``
+   * - clock pin, slow, R07
+     - 2.059
+     - 1.492
+     - 2.206
+     - 2.010
+   * - clock pin, slow, R08
+     - 2.315
+     - 2.018
+     - 2.302
+     - 2.181
+   * - clock pin, fast, R07
+     - 0.889
+     - 0.711
+     - 0.956
+     - 0.903
+   * - clock pin, fast, R08
+     - 0.987
+     - 0.925
+     - 0.995
+     - 0.973
+   * - mean register clock, slow, R07
+     - 3.445
+     - 2.932
+     - 3.602
+     - 3.377
+   * - mean register clock, slow, R08
+     - 3.692
+     - 3.409
+     - 3.717
+     - 3.566
+   * - mean register clock, fast, R07
+     - 1.547
+     - 1.388
+     - 1.621
+     - 1.546
+   * - mean register clock, fast, R08
+     - 1.640
+     - 1.580
+     - 1.668
+     - 1.628
+
+At the clock tree the buffers brought the four pins within 0.05 ns of each
+other (FLW-0952, placement parasitics), and routing left ``u_slice1`` 0.3 ns
+early at the slow corner. Flat timing of both levels (``flat_sta.py``,
+``build/flat_sta/final`` and ``build/flat_sta/eco``) meets setup (+0.095 ns,
++0.085 ns after the late change) and hold (+0.206 ns slow, +0.048 ns fast),
+and gives the ``res_valid`` join +0.587 ns or more in every placement. Four
+budgets still miss, by 0.028 ns (``u_slice1`` ``res_ready``, maximum), 0.030
+and 0.022 ns (``u_slice2`` ``cmd_data[54]`` and ``res_data``, minimum) and
+0.004 ns (``u_slice3`` ``scan_in[4]``, minimum). The scan flush passed on all
+32 chains of both top netlists and all 5 of both slice netlists, the
+four-state reset check on the RTL with and without the patch, the floorplan
+check on all four final databases, and the DC current density with 0.429 and
+0.426 of the LEF limit in the slice before and after the late change.
 

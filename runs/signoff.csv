@@ -3,32 +3,49 @@ pacaya_rpe,bench_drain_latency,11
 pacaya_rpe,bench_rebuild_unit_cycles,593
 pacaya_rpe,bench_unit_cycles,590
 pacaya_rpe,bench_verify_unit_cycles,723
-pacaya_rpe,cell_area_um2,829143
+pacaya_rpe,cell_area_um2,822368
 pacaya_rpe,core_area_um2,5.45568e+06
 pacaya_rpe,die_area_um2,5.55787e+06
 pacaya_rpe,excepted_endpoints,222
 pacaya_rpe,exceptions,15
-pacaya_rpe,hold_slack_ns,0.053088
+pacaya_rpe,hold_slack_ns,0.048553
 pacaya_rpe,max_delays_ns,7.5
 pacaya_rpe,period_ns,7.5
-pacaya_rpe,power_mw,320.303
-pacaya_rpe,setup_slack_ns,0.10131
+pacaya_rpe,power_mw,323.932
+pacaya_rpe,setup_slack_ns,0.186589
 pacaya_rpe,synth_cells,38974
 pacaya_rpe,timed_endpoints,27316
-pacaya_rpe,wire_length_um,3.65766e+06
+pacaya_rpe,wire_length_um,3.66343e+06
 rpe_slice,bench_drain_latency,11
 rpe_slice,bench_rebuild_unit_cycles,593
 rpe_slice,bench_unit_cycles,590
 rpe_slice,bench_verify_unit_cycles,723
-rpe_slice,cell_area_um2,392564
+rpe_slice,cell_area_um2,383261
 rpe_slice,core_area_um2,982029
 rpe_slice,die_area_um2,994705
 rpe_slice,excepted_endpoints,0
 rpe_slice,exceptions,4
-rpe_slice,hold_slack_ns,0.047376
+rpe_slice,hold_slack_ns,0.079504
 rpe_slice,period_ns,7.5
-rpe_slice,power_mw,59.1103
-rpe_slice,setup_slack_ns,0.215393
+rpe_slice,power_mw,60.009
+rpe_slice,setup_slack_ns,0.119125
 rpe_slice,synth_cells,15136
 rpe_slice,timed_endpoints,12234
-rpe_slice,wire_length_um,1.17948e+06
+rpe_slice,wire_length_um,1.18527e+06
+rpe_slice_eco,bench_drain_latency,11
+rpe_slice_eco,bench_rebuild_unit_cycles,593
+rpe_slice_eco,bench_unit_cycles,590
+rpe_slice_eco,bench_verify_unit_cycles,723
+rpe_slice_eco,cell_area_um2,386268
+rpe_slice_eco,core_area_um2,982029
+rpe_slice_eco,die_area_um2,994705
+rpe_slice_eco,eco_instances,167
+rpe_slice_eco,excepted_endpoints,0
+rpe_slice_eco,exceptions,4
+rpe_slice_eco,hold_slack_ns,0.079472
+rpe_slice_eco,period_ns,7.5
+rpe_slice_eco,power_mw,60.4023
+rpe_slice_eco,setup_slack_ns,0.096795
+rpe_slice_eco,synth_cells,14942
+rpe_slice_eco,timed_endpoints,12234
+rpe_slice_eco,wire_length_um,1.22182e+06

@@ -17,50 +17,64 @@ The design is specified in `doc/specification.rst`, its ports and registers in
 
 ## Status
 
-Both levels pass their full sign-off: `rpe_slice` (SIGNOFF PASS, runs R05
-and R07) and `pacaya_rpe` after the repair stage on its routed layout
-(SIGNOFF PASS, run R07). The design as a whole is **not signed off** yet.
-Flat timing across both levels meets setup and hold, but the minimum budget
-margins of `u_slice1` miss by up to 0.237 ns, because the top's clock tree
-reaches that slice about 0.5 ns ahead of the other three. The late change
-(verify nonzero detection) has not been started. RTL freeze is at commit
-d05d71f. The open items, with their figures, are in `signoff/pending`.
+Release 1.0 rests on commit bb4fcba, the last change to a script of run R08,
+whose figures it gives
+(`runs/index.rst`), a rebuild of every level from a clean checkout by `make
+-j2 signoff`, which was resumed stage by stage from the same build folder
+after each fix that it called for, with the late change of the specification
+made as an ECO on the signed-off slice. `signoff run --release` was not run,
+since not every configuration passes. The sign-off verdicts are:
+
+| configuration | verdict | run |
+|---|---|---|
+| `rpe_slice` | SIGNOFF PASS, 29 passed | R08 |
+| `rpe_slice_eco` (after the late change) | SIGNOFF PASS, 30 passed | R08 |
+| `pacaya_rpe` | SIGNOFF FAIL, 28 passed; fails clocks (one port register 0.015 ns over the port skew limit) and electrical (one pin 0.004 ns over its slew limit) | R08 |
+| `pacaya_rpe_eco` (closed again after the late change) | @@TOPECO@@ | R08 |
+
+The design is **not signed off**: the slice signs off before and after the late change, but the top misses two bars by a few picoseconds, the port skew of one gather register (0.515 ns against 0.5 ns) and, before the late change, the slew of one pin (2.511 ns against 2.507 ns). Flat timing across both levels meets setup and hold, and four slice port budgets miss by at most 0.030 ns. Every open item, with its figure and run, is a row of
+`signoff/pending`. RTL freeze is at commit d05d71f; the late change is the
+patch in `eco/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cycles per sustained 8+2 unit | at most 600 | 590 | R04 |
-| drain latency, uncontended | at most 12 cycles | 11 | R04 |
+| cycles per sustained 8+2 unit | at most 600 | 590 | R04, R08 |
+| drain latency, uncontended | at most 12 cycles | 11 | R04, R08 |
 | throughput at OUT_DEPTH 4, 8, 12 | unchanged | 590, 590, 590 | R04 |
-| slice utilization at floorplan | 56% | 56.0% | R02 |
-| slice setup / hold slack, all corners and modes | 0 or more | +0.215 / +0.047 ns | R05 |
-| top setup / hold slack, all corners and modes | 0 or more | +0.101 / +0.053 ns | R07 |
-| flat setup / hold slack across both levels | 0 or more | +0.101 / +0.042 ns | R07 |
-| slice port budgets in all four placements | hold | three placements hold; `u_slice1` misses its minimum margins by 0.237 ns | R07 |
-| slice IR drop | 1.5% | 0.26% | R05 |
-| top IR drop | 1.5% | 0.67% (VDD), 0.65% (VSS) | R07 |
-| slice DRC, LVS | clean | clean | R05 |
-| top DRC, LVS, antennas | clean | clean | R07 |
-| die outline, ratio about 1.3 | fixed at RTL freeze | 2,688.00 x 2,067.66 um, 1.30 | R06 |
-| channels between stacked slices | at most 40 um | 20 um | R03, R06 |
-| slice cells | about 15,000 | 15,140 (13,935 logic) | R01 |
-| top's own cells | about 17,000 | 40,166 (31,404 logic) | R01 |
-| line and branch coverage | 90% | 100% and 99.4% | R04 |
+| slice utilization at floorplan | 56% | 56.0% | R08 |
+| slice setup / hold slack, all corners and modes | 0 or more | +0.119 / +0.080 ns, after the late change +0.097 / +0.080 ns | R08 |
+| top setup / hold slack, all corners and modes | 0 or more | +0.187 / +0.049 ns | R08 |
+| flat setup / hold slack across both levels | 0 or more | +0.095 / +0.048 ns, after the late change +0.085 / +0.048 ns | R08 |
+| slice port budgets in all four placements | hold | all but four hold; those miss by at most 0.030 ns (u_slice1 res_ready, u_slice2 cmd_data and res_data, u_slice3 scan_in) | R08 |
+| slice IR drop | 1.5% | 0.21% | R08 |
+| top IR drop | 1.5% | 0.64% | R08 |
+| slice DRC, LVS | clean | clean, before and after the late change | R08 |
+| top DRC, LVS, antennas | clean | clean | R08 |
+| late change: instances added, removed, resized or moved | at most 2% of 13,935 (278) | 167 (166 added, 1 resized) | R08 |
+| die outline, ratio about 1.3 | fixed at RTL freeze | 2,688.00 x 2,067.66 um, 1.30; slice 1,115.04 x 892.08 um | R08 |
+| channels between stacked slices | at most 40 um | 20 um | R08 |
+| slice cells | about 15,000 (first estimate) | 15,136 synthesized, 20,476 placed | R08 |
+| top's own cells | 17,000 (first estimate), 39,000 (corrected plan) | 38,974 synthesized, 44,563 routed | R08 |
+| line and branch coverage | 90% | 100% and 100% (slice), 100% and 99.4% (top) | R08 |
 
-The runs are recorded in `runs/index.rst`; the figures come from the commit
-named in each record, and `runs/signoff.csv` holds those of the last full
-sign-off runs.
+The hand-off views of both levels, as signed off and after the late change,
+are written by `make handoff` (GDS, LEF, Liberty at the slow, typical and
+fast corners, netlist, SPEF and the SDC of each mode). `runs/signoff.csv`
+holds the figures of the R08 sign-off runs.
 
 ## Layout
 
 ```
 rtl/            SystemVerilog, one module per file; rpe_pkg.sv holds OUT_DEPTH and the chain counts
-tb/             self-checking top-level testbench (ten runs)
+tb/             self-checking top-level testbench (ten runs, twelve with the late change)
 model/          Python reference model; tests/test_model.py tests it
+eco/            the late change as RTL, model and testbench patches, applied to a copy in build/eco/src
 tests/          model tests, throughput script, generated cases, fault inputs of the own checks
 constraints/    SDC for each level and mode (func, shift)
-flow/           OpenROAD-flow-scripts configurations and hooks of both levels
-scripts/        own checks: floorplan targets, scan flush, four-state reset, current density
+flow/           OpenROAD-flow-scripts configurations and hooks of both levels, the repair and ECO stages
+scripts/        own checks: floorplan targets, scan flush, four-state reset, current density, flat timing
 signoff/        sign-off configurations, the locked limits and the pending list
+designs/        sign-off design files of the slice and of the late change
 runs/           run table, records, layout pictures
 doc/            specification, interface, review table, integration notes
 ```
@@ -77,21 +91,25 @@ and `signoff`, the sign-off command that judges every level. Only a
 
 `make ci` is the test command of the continuous integration (`.ci/run` installs
 what it needs and calls it). It runs the model tests, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the slice flow through global
-placement with its constraint, placement, supply and floorplan checks, and
-`signoff run --early` at both levels.
+lock,design,bench,coverage,mutants` at both levels and `--only lock,design,bench`
+on the patched slice of the late change, the slice flow through global placement
+with its constraint, placement, supply and floorplan checks, and `signoff run
+--early` at both levels.
 
-`make signoff` rebuilds both levels from the sources to GDS (slice, its
-repair stage on the routed layout, its views, then the top and its repair
-stage, `flow/common/repair_routed.sh`), runs `signoff`
-on each, and runs the own checks (`make own-checks`): the four-state reset
+`make -j2 signoff` rebuilds every level from the sources to GDS and signs each
+off: the slice and its repair stage on the routed layout
+(`flow/common/repair_routed.sh`, two rounds), its views, the top and its repair
+stage (three rounds), then the late change on the slice (`flow/rpe_slice/eco.sh`),
+its views and the top closed again with them. `signoff run` judges
+`rpe_slice`, `pacaya_rpe`, `rpe_slice_eco` and `pacaya_rpe_eco`, and `make
+own-checks` runs every line of `scripts/own_checks.txt`: the four-state reset
 check, the scan flush of every chain, flat timing across both levels, the DC
-current density of every supply segment and the floorplan targets. `make
-handoff` copies the hand-off views into `build/handoff`: the GDS of both
-levels, the LEF and Liberty (slow, typical, fast) of both levels, both
-netlists and SPEF, and the SDCs. Each Liberty view is written in a session of
-its own with one corner loaded (`make top-views` for the top). Other targets:
-`make slice-place`, `make top-place`, `make throughput`, `make cases`.
+current density of every supply segment and the floorplan targets, before and
+after the late change. `make handoff` writes the hand-off views of both levels,
+as signed off and after the late change, into `build/handoff`: GDS, LEF, Liberty
+(slow, typical and fast, each written in a session with one corner loaded),
+netlist, SPEF and the SDC of each mode. Other targets: `make slice-place`, `make
+top-place`, `make throughput`, `make cases`.
 
 ## Surviving mutants
 

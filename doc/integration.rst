@@ -320,6 +320,11 @@ the layout is equivalent to the patched RTL.
    * - total, against 2% of the slice's 13,935 logic cells (278)
      - 167
 
+The top was closed again with one round that only resizes, on the slice's
+new views and GDS: one buffer added, two cells resized, 53 nets rerouted. Its
+setup slack went from +0.187 ns to +0.218 ns, hold stayed at +0.049 ns, and
+its power on the workload from 323.9 mW to 325.5 mW (runs R08).
+
 .. list-table:: The slice before and after the late change (runs R08, slow corner for setup, fast for hold)
    :header-rows: 1
 

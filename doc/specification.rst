@@ -804,14 +804,15 @@ into the write-back merge and the rebuild multiply, whose inputs reach the
 logic column late in the cycle. The detector is therefore built from the
 select's registers, as ``(c2_use_last & |last) | (c2_use_prior & |prior) |
 (c2_use_read & |read)`` over both words, which is the same function. Each of
-the three 128-bit trees is a level of NOR4 and a level of NAND4 beside its
-registers in the bands, a NOR4 for each band and a NAND2. The gating by the
-select, the drain type and ``c2_unwritten`` stands beside ``drain_err``,
-which was placed with the C2 registers above the SRAM column. The rows kept
-free beside the column's middle turned out 685 um from there and are not
-used. The change is 135 cells, with the buffers that the repair on the routed
-layout adds for slew and fanout, against the limit of 2% of the slice's
-13,935 logic cells (278). Outline and pins are unchanged, and only the pin
+the three 128-bit trees is a level of strong NOR4 and a level of NAND4 with a
+buffer beside its registers in the bands, a NOR4 with a buffer for each band
+and a NAND2. The gating by the select, the drain type and ``c2_unwritten``
+stands beside ``drain_err``, which was placed with the C2 registers above the
+SRAM column. The rows kept free beside the column's middle turned out 685 um
+from there and are not used. The detector is 165 cells, and the repair on the
+routed layout added a buffer beside one SRAM output whose wire the reroute
+lengthened and resized one cell, 167 instances against the limit of 2% of the
+slice's 13,935 logic cells (278, R08). Outline and pins are unchanged, and only the pin
 ``drain_err/D`` changes its net, since the register nets also feed scan
 inputs. The top is then closed again with the changed slice's views.
 

@@ -626,7 +626,19 @@ branch, was not run in the time of this run.
 
 The top's re-closure after the late change (variant ``eco``, one round that
 only resizes, with the slice's new views and GDS) changed three cells,
-buffered the net of the slew miss and rerouted seven nets. @@TOPECOREC@@
+buffered the net of the slew miss and rerouted seven nets. Its sign-off (``signoff run signoff/pacaya_rpe_eco.toml --record``) ended::
+
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  frozen       4 of 4 items passed
+  FAIL  clocks       15 of 16 items passed
+        fail port_skew/func/slow_1p08V_125C/clk: 0.51525 ns (at most 0.5), u_seq.gb_data[201]$_DFF_P_/CLK at 3.257, mean 3.773; 1 of 1801 port registers over
+  PASS  drc          3 of 3 items passed, 1973 s
+  SIGNOFF FAIL pacaya_rpe_eco (not signed off): 30 passed; failed: clocks; not applicable: rebuilt, faults, record
+
+with setup +0.218 ns, hold +0.049 ns, 0.64% of IR drop, 325.5 mW and DC
+current at 0.512 of the LEF limit, one cell added, two resized and 53 nets
+rerouted against the top as signed off.
 
 The slice clock pins and the slices' mean register clocks, before (R07) and
 after (R08) ``flow/pacaya_rpe/slice_clocks.tcl``, from

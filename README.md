@@ -30,7 +30,7 @@ since not every configuration passes. The sign-off verdicts are:
 | `rpe_slice` | SIGNOFF PASS, 29 passed | R08 |
 | `rpe_slice_eco` (after the late change) | SIGNOFF PASS, 30 passed | R08 |
 | `pacaya_rpe` | SIGNOFF FAIL, 28 passed; fails clocks (one port register 0.015 ns over the port skew limit) and electrical (one pin 0.004 ns over its slew limit) | R08 |
-| `pacaya_rpe_eco` (closed again after the late change) | @@TOPECO@@ | R08 |
+| `pacaya_rpe_eco` (closed again after the late change) | SIGNOFF FAIL, 30 passed; fails clocks (the same port register 0.015 ns over the port skew limit) | R08 |
 
 The design is **not signed off**: the slice signs off before and after the late change, but the top misses two bars by a few picoseconds, the port skew of one gather register (0.515 ns against 0.5 ns) and, before the late change, the slew of one pin (2.511 ns against 2.507 ns). Flat timing across both levels meets setup and hold, and four slice port budgets miss by at most 0.030 ns. Every open item, with its figure and run, is a row of
 `signoff/pending`. RTL freeze is at commit d05d71f; the late change is the
@@ -43,13 +43,13 @@ patch in `eco/`.
 | throughput at OUT_DEPTH 4, 8, 12 | unchanged | 590, 590, 590 | R04 |
 | slice utilization at floorplan | 56% | 56.0% | R08 |
 | slice setup / hold slack, all corners and modes | 0 or more | +0.119 / +0.080 ns, after the late change +0.097 / +0.080 ns | R08 |
-| top setup / hold slack, all corners and modes | 0 or more | +0.187 / +0.049 ns | R08 |
+| top setup / hold slack, all corners and modes | 0 or more | +0.187 / +0.049 ns, after the late change +0.218 / +0.049 ns | R08 |
 | flat setup / hold slack across both levels | 0 or more | +0.095 / +0.048 ns, after the late change +0.085 / +0.048 ns | R08 |
 | slice port budgets in all four placements | hold | all but four hold; those miss by at most 0.030 ns (u_slice1 res_ready, u_slice2 cmd_data and res_data, u_slice3 scan_in) | R08 |
 | slice IR drop | 1.5% | 0.21% | R08 |
-| top IR drop | 1.5% | 0.64% | R08 |
+| top IR drop | 1.5% | 0.64% (0.85% with the slice) | R08 |
 | slice DRC, LVS | clean | clean, before and after the late change | R08 |
-| top DRC, LVS, antennas | clean | clean | R08 |
+| top DRC, LVS, antennas | clean | clean, before and after the late change | R08 |
 | late change: instances added, removed, resized or moved | at most 2% of 13,935 (278) | 167 (166 added, 1 resized) | R08 |
 | die outline, ratio about 1.3 | fixed at RTL freeze | 2,688.00 x 2,067.66 um, 1.30; slice 1,115.04 x 892.08 um | R08 |
 | channels between stacked slices | at most 40 um | 20 um | R08 |
@@ -115,11 +115,12 @@ top-place`, `make throughput`, `make cases`.
 
 The draws of `signoff run --only mutants` on the committed RTL leave these
 survivors (top: 29 of 30 caught, 18 of 20 in control logic; slice: 30 of 30
-and 17 of 20). Each changes no behaviour at the ports, for the reason given,
+and 17 of 20; slice with the late change: 30 of 30 and 17 of 20; runs R08).
+No mutant of the late change's own logic survived. Each changes no behaviour at the ports, for the reason given,
 so no test can catch it.
 
 | level, number | change | why no port shows it |
 |---|---|---|
 | top 13 | the crossing's edge detector fires during a clear | the request it raises is blocked while the clear lasts (at least 12 cycles of the other side), and the word it captures is overwritten before any access reads it |
-| top 91, slice 95, 98, 106 | the merge select acts on a drain | a drain writes only zero into a word that it has just marked unwritten, and its rebuild multiply uses the old values; the next accumulate of that word takes zero as its old value |
+| top 91, slice 95, 98, 106, slice with the late change 94, 98, 108 | the merge select acts on a drain | a drain writes only zero into a word that it has just marked unwritten, and its rebuild multiply uses the old values; the next accumulate of that word takes zero as its old value |
 | top 96 | the slice's `c2_valid` loses its reset | the synchronized reset spans at least one clock edge, at which `c2_valid` loads the cleared `c1_valid` |

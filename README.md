@@ -17,11 +17,10 @@ The design is specified in `doc/specification.rst`, its ports and registers in
 
 ## Status
 
-Release 1.0 rests on commit bb4fcba, the last change to a script of run R08,
-whose figures it gives
-(`runs/index.rst`), a rebuild of every level from a clean checkout by `make
--j2 signoff`, which was resumed stage by stage from the same build folder
-after each fix that it called for, with the late change of the specification
+Release 1.0 rests on commit bb4fcba, the last commit that changed a script of
+run R08 (`runs/index.rst`). R08 rebuilt every level from a clean checkout with
+`make -j2 signoff` and was resumed stage by stage from the same build folder
+after each fix that it called for. The late change of the specification was
 made as an ECO on the signed-off slice. `signoff run --release` was not run,
 since not every configuration passes. The sign-off verdicts are:
 
@@ -32,8 +31,13 @@ since not every configuration passes. The sign-off verdicts are:
 | `pacaya_rpe` | SIGNOFF FAIL, 28 passed; fails clocks (one port register 0.015 ns over the port skew limit) and electrical (one pin 0.004 ns over its slew limit) | R08 |
 | `pacaya_rpe_eco` (closed again after the late change) | SIGNOFF FAIL, 30 passed; fails clocks (the same port register 0.015 ns over the port skew limit) | R08 |
 
-The design is **not signed off**: the slice signs off before and after the late change, but the top misses two bars by a few picoseconds, the port skew of one gather register (0.515 ns against 0.5 ns) and, before the late change, the slew of one pin (2.511 ns against 2.507 ns). Flat timing across both levels meets setup and hold, and four slice port budgets miss by at most 0.030 ns. Every open item, with its figure and run, is a row of
-`signoff/pending`. RTL freeze is at commit d05d71f; the late change is the
+The design is **not signed off**. The slice signs off before and after the
+late change, but the top misses two bars by a few picoseconds: the port skew
+of one gather register (0.515 ns against 0.5 ns) and, before the late change,
+the slew of one pin (2.511 ns against 2.507 ns). Flat timing across both
+levels meets setup and hold, and four slice port budgets miss by at most
+0.030 ns. Every open item, with its figure and run, is a row of
+`signoff/pending`. RTL freeze is at commit d05d71f, and the late change is the
 patch in `eco/`.
 
 | target | specification | measured | run |
@@ -59,8 +63,9 @@ patch in `eco/`.
 
 The hand-off views of both levels, as signed off and after the late change,
 are written by `make handoff` (GDS, LEF, Liberty at the slow, typical and
-fast corners, netlist, SPEF and the SDC of each mode). `runs/signoff.csv`
-holds the figures of the R08 sign-off runs.
+fast corners, netlist, SPEF and the SDC of each mode); for R08 they were
+built from its databases with the same commands. `runs/signoff.csv` holds the
+figures of the R08 sign-off runs.
 
 ## Layout
 

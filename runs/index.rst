@@ -620,7 +620,7 @@ with setup +0.187 ns, hold +0.049 ns, clock-pin slew 110.4 ps, 0.64% of IR
 drop, 323.9 mW on the workload and 822,368 um2 of cells, DRC and LVS clean.
 The slew miss is a net that the third round's reroute lengthened, and the
 top's re-closure after the late change buffered it. The port skew miss is one
-gather register on an early branch of the gated gather tree; R07 met the bar
+gather register on an early branch of the gated gather tree, and R07 met the bar
 with the same tree. A fourth round, or a buffer in that register's clock
 branch, was not run in the time of this run.
 

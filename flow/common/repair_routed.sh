@@ -40,7 +40,10 @@ case $level in
     # 1.5 ns on every path it buffered 302 nets and broke hold by 0.2 ns
     rounds=(repair_1 repair_2 repair)
     resize_from=3
-    settings+=(REPAIR_SIZE_STUB_SLEW=0.7)
+    # resize-only rounds also give early port registers a clock buffer of their own (0.1 ns inside
+    # sign-off's 0.5 ns), and stub nets with a pin over 2.25 ns of slew (90% of the slow corner's
+    # Liberty limit of 2.507 ns), since the reroute can lengthen them
+    settings+=(REPAIR_SIZE_STUB_SLEW=0.7 REPAIR_PORT_SKEW=0.4 REPAIR_SIZE_GUARD_SLEW=2.25)
     ;;
 esac
 

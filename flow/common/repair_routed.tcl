@@ -83,6 +83,12 @@ if {[info exists ::env(REPAIR_CLOCK_SLEW)]} {
   }
 }
 
+# a resize-only round works from an extraction close to the final one, so it also brings port
+# registers that the tree clocked far from the rest back towards their mean
+if {[info exists ::env(REPAIR_SIZE_ONLY)] && [info exists ::env(REPAIR_PORT_SKEW)]} {
+  source [file join [file dirname [info script]] port_skew.tcl]
+}
+
 # in the slice, nets between the bands run around the SRAM column, far longer than the straight
 # estimate that repair works from. each net whose routed slew passes REPAIR_STUB_SLEW, or that
 # breaks a capacitance limit, gets a strong buffer beside its driver, and the driver keeps only a
@@ -91,6 +97,7 @@ if {[info exists ::env(REPAIR_CLOCK_SLEW)]} {
 # a resize-only round takes stubs only from REPAIR_SIZE_STUB_SLEW, and only on paths that miss
 # setup, for drivers that have no stronger size, such as the XNOR2 gates of the CRC trees
 set critical_only 0
+set guard_slew [expr {[info exists ::env(REPAIR_SIZE_GUARD_SLEW)] ? $::env(REPAIR_SIZE_GUARD_SLEW) : 1e30}]
 if {[info exists ::env(REPAIR_SIZE_ONLY)]} {
   if {[info exists ::env(REPAIR_SIZE_STUB_SLEW)]} {
     set ::env(REPAIR_STUB_SLEW) $::env(REPAIR_SIZE_STUB_SLEW)
@@ -140,7 +147,9 @@ if {[info exists ::env(REPAIR_STUB_SLEW)] && $::env(REPAIR_STUB_SLEW) ne ""} {
         set sram_load 1
       }
     }
-    if {$critical_only && ![dict exists $over_slew [$net getName]] &&
+    # the reroute after this round can lengthen a net: in the top's R08 run one pin went from below
+    # the slew limit to 2.511 ns against 2.507. nets within REPAIR_SIZE_GUARD_SLEW of it get a stub too
+    if {$critical_only && ![dict exists $over_slew [$net getName]] && $worst <= $guard_slew &&
         ($worst <= $::env(REPAIR_STUB_SLEW) || [get_property [sta::find_pin [$driver getName /]] slack_max] >= 0)} {
       continue
     }

@@ -13,44 +13,9 @@ set dbu [$block getDbUnitsPerMicron]
 set guard $::env(REPAIR_PORT_SKEW)
 
 # registers of the standard cells on a path from an input or to an output, through logic only. the
-# clock ports are left out, and clock gates are not registers
-proc port_registers {iterms forward} {
-  set seen [dict create]
-  set found [dict create]
-  while {[llength $iterms]} {
-    set iterm [lindex $iterms end]
-    set iterms [lrange $iterms 0 end-1]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach other [$net getITerms] {
-      if {$forward ? ![$other isInputSignal] : ![$other isOutputSignal]} {
-        continue
-      }
-      set inst [$other getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock]} {
-        continue
-      }
-      # in the functional mode scan enable is held low, so a register counts from an input only
-      # through its data pin
-      if {[$master isSequential]} {
-        if {![string match *lgcp* [$master getName]] && (!$forward || [[$other getMTerm] getName] eq "D")} {
-          dict set found [$inst getName] $inst
-        }
-        continue
-      }
-      foreach next [$inst getITerms] {
-        if {$forward ? [$next isOutputSignal] : [$next isInputSignal]} {
-          lappend iterms $next
-        }
-      }
-    }
-  }
-  return $found
-}
+# clock ports are left out, and clock gates are not registers. in the functional mode scan enable is
+# held low, so a register counts from an input only through its data pin
+source [file join [file dirname [info script]] logic_walk.tcl]
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -71,7 +36,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set registers [dict merge [port_registers $from_inputs 1] [port_registers $to_outputs 0]]
+set registers [dict merge [logic_registers $from_inputs 1 1] [logic_registers $to_outputs 0 1]]
 
 # clock pin and arrival of each, by clock
 proc clock_pin {inst} {

@@ -16,38 +16,7 @@ if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]
 }
 
 # top registers on the slices' command and result ports
-proc slice_peers {iterms forward} {
-  set seen [dict create]
-  set peers [dict create]
-  while {[llength $iterms]} {
-    set iterm [lindex $iterms end]
-    set iterms [lrange $iterms 0 end-1]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach other [$net getITerms] {
-      if {$forward ? ![$other isInputSignal] : ![$other isOutputSignal]} {
-        continue
-      }
-      set inst [$other getInst]
-      if {[[$inst getMaster] isBlock]} {
-        continue
-      }
-      if {[[$inst getMaster] isSequential]} {
-        dict set peers [$inst getName] $inst
-        continue
-      }
-      foreach next [$inst getITerms] {
-        if {$forward ? [$next isOutputSignal] : [$next isInputSignal]} {
-          lappend iterms $next
-        }
-      }
-    }
-  }
-  return $peers
-}
+source [file join [file dirname [info script]] ../common/logic_walk.tcl]
 
 set slices {}
 set inputs {}
@@ -64,7 +33,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set peers [dict merge [slice_peers $inputs 0] [slice_peers $outputs 1]]
+set peers [dict merge [logic_registers $inputs 0] [logic_registers $outputs 1]]
 
 proc peer_clock {peers} {
   set sum 0.0

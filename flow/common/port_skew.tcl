@@ -8,37 +8,12 @@
 # on R08's routed top this gives 1,790 against sign-off's 1,801 on clk. arrivals from the flow's
 # extraction read 0.16 to 0.19 ns later than sign-off's, alike for all of them, so the distances to
 # the mean agree to about 0.05 ns, and the bound of 0.4 ns keeps that much inside sign-off's
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set guard $::env(REPAIR_PORT_SKEW)
 
 # registers of the standard cells on a path from an input or to an output, through logic only. the
 # clock ports are left out, and clock gates are not registers. in the functional mode scan enable is
 # held low, so a register counts from an input only through its data pin
 source [file join [file dirname [info script]] logic_walk.tcl]
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set from_inputs {}
-set to_outputs {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getName] in $clock_ports || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
-      lappend from_inputs $iterm
-    } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
-      lappend to_outputs $iterm
-    }
-  }
-}
-set registers [dict merge [logic_registers $from_inputs 1 1] [logic_registers $to_outputs 0 1]]
 
-# clock pin and arrival of each, by clock
 proc clock_pin {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isClocked]} {
@@ -47,6 +22,7 @@ proc clock_pin {inst} {
   }
   return ""
 }
+
 proc input_hold_slack {cell} {
   set worst 1e30
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
@@ -57,63 +33,93 @@ proc input_hold_slack {cell} {
   }
   return $worst
 }
-set by_clock [dict create]
-dict for {name inst} $registers {
-  set pin [clock_pin $inst]
-  if {$pin eq ""} {
-    continue
-  }
-  set clocks [get_property $pin clocks]
-  if {[llength $clocks] != 1} {
-    continue
-  }
-  dict lappend by_clock [get_name $clocks] $pin
-}
 
-set count 0
-dict for {clock pins} $by_clock {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  set mean [expr {$sum / [llength $pins]}]
-  set early {}
-  set late 0
-  foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival < $mean - $guard} {
-      lappend early $pin
-    } elseif {$arrival > $mean + $guard} {
-      incr late
+# the repair session's own variables stay apart from these
+proc balance_port_skew {guard round_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
     }
   }
-  utl::info FLW 960 [format "%s: %d port registers, mean clock %.3f ns, %d early and %d late by more than %.3f ns" \
-    $clock [llength $pins] $mean [llength $early] $late $guard]
-
-  # small buffers at the clock pin, one at a time, each timed before the next
-  foreach load $early {
-    set before [get_property $load arrival_max_rise]
-    set name [get_full_name $load]
-    set target_pin $load
-    lassign [[sta::sta_to_db_pin $load] getAvgXY] found pin_x pin_y
-    set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
-    set stages 0
-    while {[get_property $load arrival_max_rise] < $mean - $guard && $stages < 4} {
-      set buffer port_skew_${round_name}_$count
-      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $target_pin -location $location \
-        -buffer_name $buffer -net_name $buffer
-      set added [[[[sta::sta_to_db_pin $target_pin] getNet] getFirstOutput] getInst]
-      foreach iterm [$added getITerms] {
-        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
-          [$iterm getNet] setSigType CLOCK
-        }
+  set from_inputs {}
+  set to_outputs {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in $clock_ports || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+        lappend from_inputs $iterm
+      } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+        lappend to_outputs $iterm
       }
-      set target_pin [get_pins [$added getName]/A]
-      incr stages
-      incr count
     }
-    utl::info FLW 961 [format "%s: clock %.3f ns, %d buffers, now %.3f ns, hold slack at its inputs %.3f ns" \
-      $name $before $stages [get_property $load arrival_max_rise] \
-      [input_hold_slack [get_cells -of_objects $load]]]
+  }
+  set registers [dict merge [logic_registers $from_inputs 1 1] [logic_registers $to_outputs 0 1]]
+
+  # clock pin and arrival of each, by clock
+  set by_clock [dict create]
+  dict for {name inst} $registers {
+    set pin [clock_pin $inst]
+    if {$pin eq ""} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      continue
+    }
+    dict lappend by_clock [get_name $clocks] $pin
+  }
+
+  set count 0
+  dict for {clock pins} $by_clock {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    set mean [expr {$sum / [llength $pins]}]
+    set early {}
+    set late 0
+    foreach pin $pins {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival < $mean - $guard} {
+        lappend early $pin
+      } elseif {$arrival > $mean + $guard} {
+        incr late
+      }
+    }
+    utl::info FLW 960 [format "%s: %d port registers, mean clock %.3f ns, %d early and %d late by more than %.3f ns" \
+      $clock [llength $pins] $mean [llength $early] $late $guard]
+
+    # small buffers at the clock pin, one at a time, each timed before the next
+    foreach load $early {
+      set before [get_property $load arrival_max_rise]
+      set name [get_full_name $load]
+      set target_pin $load
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found pin_x pin_y
+      set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+      set stages 0
+      while {[get_property $load arrival_max_rise] < $mean - $guard && $stages < 4} {
+        set buffer port_skew_${round_name}_$count
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $target_pin -location $location \
+          -buffer_name $buffer -net_name $buffer
+        set added [[[[sta::sta_to_db_pin $target_pin] getNet] getFirstOutput] getInst]
+        foreach iterm [$added getITerms] {
+          if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+            [$iterm getNet] setSigType CLOCK
+          }
+        }
+        set target_pin [get_pins [$added getName]/A]
+        incr stages
+        incr count
+      }
+      utl::info FLW 961 [format "%s: clock %.3f ns, %d buffers, now %.3f ns, hold slack at its inputs %.3f ns" \
+        $name $before $stages [get_property $load arrival_max_rise] \
+        [input_hold_slack [get_cells -of_objects $load]]]
+    }
   }
 }
+balance_port_skew $::env(REPAIR_PORT_SKEW) $round_name

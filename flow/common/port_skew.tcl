@@ -94,16 +94,18 @@ proc balance_port_skew {guard round_name} {
     utl::info FLW 960 [format "%s: %d port registers, mean clock %.3f ns, %d early and %d late by more than %.3f ns" \
       $clock [llength $pins] $mean [llength $early] $late $guard]
 
-    # small buffers at the clock pin, one at a time, each timed before the next
+    # small buffers next to the clock pin, one at a time, each timed before the next. each stands
+    # 3 um further west: with a buffer's pins right on the register's, the global router of the
+    # round stopped (vector::_M_range_check) on R08's top
     foreach load $early {
       set before [get_property $load arrival_max_rise]
       set name [get_full_name $load]
       set target_pin $load
       lassign [[sta::sta_to_db_pin $load] getAvgXY] found pin_x pin_y
-      set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
       set stages 0
       while {[get_property $load arrival_max_rise] < $mean - $guard && $stages < 4} {
         set buffer port_skew_${round_name}_$count
+        set location [list [expr {$pin_x / double($dbu) - 3.0 * ($stages + 1)}] [expr {$pin_y / double($dbu)}]]
         insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $target_pin -location $location \
           -buffer_name $buffer -net_name $buffer
         set added [[[[sta::sta_to_db_pin $target_pin] getNet] getFirstOutput] getInst]

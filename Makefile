@@ -67,7 +67,8 @@ top-gds: slice-views
 	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) finish
 	THREADS=$(THREADS) flow/common/repair_routed.sh pacaya_rpe $(TOP_WORK)
 
-top-views: top-gds
+# the top's own views, from the database that make signoff built
+top-views:
 	flow/common/views.sh pacaya_rpe $(TOP_WORK)
 
 # the late change on the signed-off slice, and the top closed again with its views
@@ -81,7 +82,7 @@ top-eco: top-gds slice-eco-views
 	SLICE_VIEWS=$(ECO_VIEWS) SLICE_GDS=$(SLICE_ECO)/6_final.gds REPAIR_START=repair REPAIR_ROUNDS=eco REPAIR_SIZE_ONLY=1 \
 	  THREADS=$(THREADS) flow/common/repair_routed.sh pacaya_rpe $(TOP_WORK) $(ECO_VIEWS)
 
-top-eco-views: top-eco
+top-eco-views:
 	VIEWS_VARIANT=eco flow/common/views.sh pacaya_rpe $(TOP_WORK) $(ECO_VIEWS)
 
 # every level from its sources to GDS, the sign-off of each, the late change and the own checks
@@ -107,8 +108,9 @@ own-checks:
 	  echo "== $$check"; eval "$$check" || { echo "OWN CHECK FAILED: $$check"; failed=1; }; \
 	done < scripts/own_checks.txt; exit $$failed
 
-# hand-off views for chip integration, as signed off and after the late change
-handoff: signoff top-views top-eco-views
+# hand-off views for chip integration, as signed off and after the late change, from the
+# databases of the last make signoff
+handoff: top-views top-eco-views
 	rm -rf build/handoff
 	flow/common/handoff.sh build/handoff/signed_off $(SLICE_FINAL) $(TOP_FINAL) build/views
 	flow/common/handoff.sh build/handoff/late_change $(SLICE_ECO) $(TOP_ECO) $(ECO_VIEWS)

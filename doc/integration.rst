@@ -250,8 +250,8 @@ functional window.
 Hand-off views
 --------------
 
-``make handoff`` runs the full sign-off and writes the views of both levels
-twice, as signed off into ``build/handoff/signed_off`` and after the late
+``make handoff``, after ``make signoff``, writes the views of both levels
+from the databases that it built, twice, as signed off into ``build/handoff/signed_off`` and after the late
 change into ``build/handoff/late_change`` (``flow/common/handoff.sh``). Each
 Liberty view is written by ``flow/common/views.sh`` in an OpenROAD session
 with only its own corner loaded, from the routed database and its extracted

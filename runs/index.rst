@@ -100,6 +100,33 @@ router's count. The record of each run follows the table.
      - 0
      - 0
      - 45,458 cells, 822,368 um2 of cells
+   * - `R10 clean rebuild`_
+     - rpe_slice
+     - GDS, full sign-off: SIGNOFF PASS; release: SIGNOFF PASS
+     - +0.119
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 20,476 cells, 383,261 um2 of cells
+   * - `R10 clean rebuild`_
+     - rpe_slice, late change
+     - ECO, full sign-off: SIGNOFF PASS; release: SIGNOFF PASS
+     - +0.097
+     - 0
+     - +0.080
+     -
+     - 0
+     - 20,643 cells, 167 instances changed
+   * - `R10 clean rebuild`_
+     - pacaya_rpe
+     - repair in three rounds; sign-offs running at this record
+     - +0.333 (flow's report)
+     -
+     - +0.049 (flow's report)
+     - 0
+     -
+     -
    * - `R04 bench and mutants`_
      - both
      - RTL bench, coverage, mutants
@@ -707,3 +734,98 @@ four-state reset check on the RTL with and without the patch, the floorplan
 check on all four final databases, and the DC current density with 0.429 and
 0.426 of the LEF limit in the slice before and after the late change.
 
+R08 port skew trial
+-------------------
+
+The top of R08 missed the port skew limit with one gather register on an
+early branch of the gated gather tree (``u_seq.gb_data[201]``, 0.515 ns
+before the port registers' mean) and the slew limit with one pin reached by
+a net that its third round had rerouted. Its third round, which only
+resizes, now also calls ``balance_port_skew`` (``flow/common/port_skew.tcl``,
+commits a09bdc3 and e522b7b): it finds the port registers of each clock by
+walking the logic from the ports to the first registers' data pins, and each
+register whose clock arrives more than 0.4 ns before the mean of its clock's
+port registers gets ``sg13g2_buf_2`` buffers, 3 um apart west of its clock
+pin, until it is within that guard. The same round also buffers beside their
+drivers the nets with a pin slew over 2.25 ns.
+
+That round was rerun on a copy of R08's routed top from its second round's
+extraction. It put two buffers before ``u_seq.gb_data[201]`` (clock from
+3.420 to 3.642 ns, flow timing) and one before ``u_seq.gb_data[249]``,
+buffered 13 nets, changed 18 cells and rerouted 35 nets; the flow's report
+read +0.325 ns of setup and +0.049 ns of hold. ``signoff run
+signoff/pacaya_rpe.toml --only clocks,electrical,slack`` on it passed the
+three groups: port skew 0.390 ns (``u_seq.gb_data[147]``), worst slew
+1.98 ns, setup +0.197 ns and hold +0.049 ns. The strict antenna check
+(``scripts/checks/antenna_strict.py``) found one net over the kit's limit of
+200 in its GDS, at 200.6, within the bar of 220. This trial was not a full
+sign-off; the port skew and slew rows left ``signoff/pending`` on its
+figures.
+
+R10 clean rebuild
+-----------------
+
+``make -j2 signoff THREADS=8`` ran on a fresh clone of commit f0a51d0 with
+``build/`` linked to an empty folder, from 09:40, without a stop, a hand step
+or a script pulled in between stages. The run before it, R09 (commit
+a09bdc3), had reproduced R08's slice and late change figure for figure when
+its machine was shut down during the top's detailed route, so nothing of R09
+is used. At the time of this record the top's two sign-offs of R10 were
+still running; their verdicts, the top's release runs and make's own-check
+pass are not in it.
+
+.. list-table:: Stage times, 8 threads
+   :header-rows: 1
+
+   * - stage
+     - rpe_slice
+     - pacaya_rpe
+   * - synthesis through global route
+     - 09:40 to 09:47
+     - 10:53 to 11:18
+   * - detailed route, fill, GDS
+     - 09:47 to 10:02
+     - 11:18 to 13:12 (three antenna rounds)
+   * - repair on the routed layout
+     - 10:02 to 10:32 (2 rounds)
+     - 13:12 to 14:52 (3 rounds)
+   * - sign-off
+     - 10:32 to 10:53
+     - from 14:52, running at this record
+   * - late change
+     - 10:33 to 11:00
+     - from 14:52, running at this record
+   * - sign-off after the late change
+     - 11:00 to 11:22
+     - not started at this record
+
+The top began only after the slice's sign-off, since ``make -j2`` ran that
+and the late change first. The slice's sign-off (``rpe_slice_signoff.txt``)
+and that of the late change (``rpe_slice_eco_signoff.txt``) passed with
+every figure equal to R08's: setup +0.119 ns, hold +0.080 ns, 60.0 mW and
+0.21% of IR drop on 20,476 cells before the change, and 166 cells added and
+one resized (167 against 278), setup +0.097 ns, hold +0.080 ns and 60.4 mW
+after it. ``signoff run --release`` (4 jobs, output folders of their own)
+then passed both: ``rpe_slice`` with 30 passed and ``rpe_slice_eco`` with 31
+(``rpe_slice_release.txt``, ``rpe_slice_eco_release.txt``), comparing every
+figure with ``runs/signoff.csv``.
+
+The top's global route differs from R08's (4,508,784 um against
+4,520,793 um), although its inputs are the same files; the cause was not
+found. Detailed routing took 1 h 54 min with three rounds of antenna repair
+(99, 6 and 1 diodes), against about an hour in R08. Its repair rounds
+(``r10_repair.txt``) changed 220, 25 and 20 cells. The third round gave
+``u_seq.gb_data[201]`` two clock buffers (3.419 to 3.641 ns) and
+``u_seq.gb_data[249]`` one, as in the trial, and buffered 12 nets near the
+slew limit. The flow's report of the last round reads +0.333 ns of setup
+and +0.049 ns of hold, against +0.325 ns and +0.049 ns after R08's third
+round. The routed top is ``pacaya_rpe_routed.png``, rendered from this
+round's merged GDS.
+
+The own-check lines were also run by hand in the same build folder, each as
+soon as its inputs existed, so that their results came before this record:
+the four-state reset check on both levels with and without the patch, the
+scan flush of all 5 chains of both slice netlists, the floorplan check of
+both slice databases, the DC current density (0.429 and 0.426 of the LEF
+limit in the slice before and after the late change) and the strict antenna
+check of both slice GDS (no item) passed. @@TOPOWN@@

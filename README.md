@@ -17,55 +17,61 @@ The design is specified in `doc/specification.rst`, its ports and registers in
 
 ## Status
 
-Release 1.0 rests on commit bb4fcba, the last commit that changed a script of
-run R08 (`runs/index.rst`). R08 rebuilt every level from a clean checkout with
-`make -j2 signoff` and was resumed stage by stage from the same build folder
-after each fix that it called for. The late change of the specification was
-made as an ECO on the signed-off slice. `signoff run --release` was not run,
-since not every configuration passes. The sign-off verdicts are:
+Run R10 (`runs/index.rst`) rebuilds every level from a fresh clone of commit
+f0a51d0 with one `make -j2 signoff THREADS=8` and an empty build folder,
+without a stop or a hand step. When this record was written it had signed off
+the slice before and after the late change of the specification (an ECO on
+the signed-off slice), each also under `signoff run --release`, and had
+routed and repaired the top. The top's two sign-offs of R10 were still
+running, so the top's verdicts below are those of R08, the last complete
+run of the top.
 
-| configuration | verdict | run |
-|---|---|---|
-| `rpe_slice` | SIGNOFF PASS, 29 passed | R08 |
-| `rpe_slice_eco` (after the late change) | SIGNOFF PASS, 30 passed | R08 |
-| `pacaya_rpe` | SIGNOFF FAIL, 28 passed; fails clocks (one port register 0.015 ns over the port skew limit) and electrical (one pin 0.004 ns over its slew limit) | R08 |
-| `pacaya_rpe_eco` (closed again after the late change) | SIGNOFF FAIL, 30 passed; fails clocks (the same port register 0.015 ns over the port skew limit) | R08 |
+| configuration | `make signoff` (`--record`) | `--release` | run |
+|---|---|---|---|
+| `rpe_slice` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | R10 |
+| `rpe_slice_eco` (after the late change) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | R10 |
+| `pacaya_rpe` | SIGNOFF FAIL, 28 passed; fails clocks (one port register 0.015 ns over the port skew limit) and electrical (one pin 0.004 ns over its slew limit) | not run | R08 |
+| `pacaya_rpe_eco` (closed again after the late change) | SIGNOFF FAIL, 30 passed; fails clocks (the same port register 0.015 ns over the port skew limit) | not run | R08 |
 
-The design is **not signed off**. The slice signs off before and after the
-late change, but the top misses two bars by a few picoseconds: the port skew
-of one gather register (0.515 ns against 0.5 ns) and, before the late change,
-the slew of one pin (2.511 ns against 2.507 ns). Flat timing across both
-levels meets setup and hold, and four slice port budgets miss by at most
-0.030 ns. Every open item, with its figure and run, is a row of
+The design is **not signed off**, and release 1.0 is not made: it waits for
+the top's sign-offs of R10 and their `--release` runs. The top's third repair
+round now gives early port registers a clock buffer and buffers nets near the
+slew limit (`flow/common/port_skew.tcl`). On a copy of R08's top database
+that round brought the port skew to 0.390 ns and the worst slew to 1.98 ns,
+and `signoff run --only clocks,electrical,slack` passed (runs, R08 port skew
+trial); in R10 the same round buffered the same two registers. Flat timing
+across both levels meets setup and hold, and four slice port budgets miss by
+at most 0.030 ns (R08). Every open item, with its figure and run, is a row of
 `signoff/pending`. RTL freeze is at commit d05d71f, and the late change is the
 patch in `eco/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cycles per sustained 8+2 unit | at most 600 | 590 | R04, R08 |
-| drain latency, uncontended | at most 12 cycles | 11 | R04, R08 |
+| cycles per sustained 8+2 unit | at most 600 | 590 | R04, R10 |
+| drain latency, uncontended | at most 12 cycles | 11 | R04, R10 |
 | throughput at OUT_DEPTH 4, 8, 12 | unchanged | 590, 590, 590 | R04 |
-| slice utilization at floorplan | 56% | 56.0% | R08 |
-| slice setup / hold slack, all corners and modes | 0 or more | +0.119 / +0.080 ns, after the late change +0.097 / +0.080 ns | R08 |
+| slice utilization at floorplan | 56% | 56.0% | R10 |
+| slice setup / hold slack, all corners and modes | 0 or more | +0.119 / +0.080 ns, after the late change +0.097 / +0.080 ns | R10 |
 | top setup / hold slack, all corners and modes | 0 or more | +0.187 / +0.049 ns, after the late change +0.218 / +0.049 ns | R08 |
 | flat setup / hold slack across both levels | 0 or more | +0.095 / +0.048 ns, after the late change +0.085 / +0.048 ns | R08 |
 | slice port budgets in all four placements | hold | all but four hold; those miss by at most 0.030 ns (u_slice1 res_ready, u_slice2 cmd_data and res_data, u_slice3 scan_in) | R08 |
-| slice IR drop | 1.5% | 0.21% | R08 |
+| slice IR drop | 1.5% | 0.21% | R10 |
 | top IR drop | 1.5% | 0.64% (0.85% with the slice) | R08 |
-| slice DRC, LVS | clean | clean, before and after the late change | R08 |
+| slice DRC, LVS | clean | clean, before and after the late change | R10 |
 | top DRC, LVS, antennas | clean | clean, before and after the late change | R08 |
-| late change: instances added, removed, resized or moved | at most 2% of 13,935 (278) | 167 (166 added, 1 resized) | R08 |
-| die outline, ratio about 1.3 | fixed at RTL freeze | 2,688.00 x 2,067.66 um, 1.30; slice 1,115.04 x 892.08 um | R08 |
+| late change: instances added, removed, resized or moved | at most 2% of 13,935 (278) | 167 (166 added, 1 resized) | R10 |
+| die outline, ratio about 1.3 | fixed at RTL freeze | 2,688.00 x 2,067.66 um, 1.30; slice 1,115.04 x 892.08 um | R08, R10 |
 | channels between stacked slices | at most 40 um | 20 um | R08 |
-| slice cells | about 15,000 (first estimate) | 15,136 synthesized, 20,476 placed | R08 |
+| slice cells | about 15,000 (first estimate) | 15,136 synthesized, 20,476 placed | R10 |
 | top's own cells | 17,000 (first estimate), 39,000 (corrected plan) | 38,974 synthesized, 44,563 routed | R08 |
-| line and branch coverage | 90% | 100% and 100% (slice), 100% and 99.4% (top) | R08 |
+| line and branch coverage | 90% | 100% and 100% (slice, R10), 100% and 99.4% (top, R08) | R08, R10 |
 
 The hand-off views of both levels, as signed off and after the late change,
 are written by `make handoff` (GDS, LEF, Liberty at the slow, typical and
-fast corners, netlist, SPEF and the SDC of each mode); for R08 they were
-built from its databases with the same commands. `runs/signoff.csv` holds the
-figures of the R08 sign-off runs.
+fast corners, netlist, SPEF and the SDC of each mode) from the databases of
+the last `make signoff`; for R08 they were built from its databases with the
+same commands. `runs/signoff.csv` holds the figures of the slice's sign-off
+runs of R10 and of the top's of R08.
 
 ## Layout
 

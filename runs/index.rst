@@ -828,4 +828,16 @@ the four-state reset check on both levels with and without the patch, the
 scan flush of all 5 chains of both slice netlists, the floorplan check of
 both slice databases, the DC current density (0.429 and 0.426 of the LEF
 limit in the slice before and after the late change) and the strict antenna
-check of both slice GDS (no item) passed. @@TOPOWN@@
+check of both slice GDS (no item) passed. On the top, the scan flush of all
+32 chains of its final netlist with the slice's and the floorplan check
+(channels of 20.00 um, 12 chains of at most 561 flops) passed. Flat timing of
+both levels (``flat_sta.py``, ``build/flat_sta/final``, on the top's
+sign-off extraction) meets setup (+0.119 ns) and hold (+0.161 ns slow,
++0.052 ns fast) in both modes, and gives the ``res_valid`` join +0.547 ns or
+more in every placement (``u_slice3``, slow corner). ``u_slice1``'s
+``res_ready``, which missed in R08, now holds by 0.009 ns, but three budgets
+miss their minimum: six bits of ``u_slice2``'s ``cmd_data`` (worst
+``cmd_data[54]`` by 0.024 ns at the fast corner, ``cmd_data[63]`` by 0.016 ns
+at the slow one) and ``u_slice3``'s ``scan_in[4]`` by 0.005 ns. The DC
+current density of the top's grid (``current_density.py``, from the
+sign-off's static analysis) passed with 0.515 of the LEF limit.

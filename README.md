@@ -40,8 +40,8 @@ slew limit (`flow/common/port_skew.tcl`). On a copy of R08's top database
 that round brought the port skew to 0.390 ns and the worst slew to 1.98 ns,
 and `signoff run --only clocks,electrical,slack` passed (runs, R08 port skew
 trial); in R10 the same round buffered the same two registers. Flat timing
-across both levels meets setup and hold, and four slice port budgets miss by
-at most 0.030 ns (R08). Every open item, with its figure and run, is a row of
+across both levels of R10 meets setup and hold, and three slice input
+budgets miss their minimum by at most 0.024 ns. Every open item, with its figure and run, is a row of
 `signoff/pending`. RTL freeze is at commit d05d71f, and the late change is the
 patch in `eco/`.
 
@@ -53,8 +53,8 @@ patch in `eco/`.
 | slice utilization at floorplan | 56% | 56.0% | R10 |
 | slice setup / hold slack, all corners and modes | 0 or more | +0.119 / +0.080 ns, after the late change +0.097 / +0.080 ns | R10 |
 | top setup / hold slack, all corners and modes | 0 or more | +0.187 / +0.049 ns, after the late change +0.218 / +0.049 ns | R08 |
-| flat setup / hold slack across both levels | 0 or more | +0.095 / +0.048 ns, after the late change +0.085 / +0.048 ns | R08 |
-| slice port budgets in all four placements | hold | all but four hold; those miss by at most 0.030 ns (u_slice1 res_ready, u_slice2 cmd_data and res_data, u_slice3 scan_in) | R08 |
+| flat setup / hold slack across both levels | 0 or more | +0.119 / +0.052 ns (R10); after the late change +0.085 / +0.048 ns (R08) | R08, R10 |
+| slice port budgets in all four placements | hold | all but three hold; those miss their minimum by at most 0.024 ns (u_slice2 cmd_data, six bits; u_slice3 scan_in[4]) | R10 |
 | slice IR drop | 1.5% | 0.21% | R10 |
 | top IR drop | 1.5% | 0.64% (0.85% with the slice) | R08 |
 | slice DRC, LVS | clean | clean, before and after the late change | R10 |

@@ -772,7 +772,11 @@ a09bdc3), had reproduced R08's slice and late change figure for figure when
 its machine was shut down during the top's detailed route, so nothing of R09
 is used. At the time of this record the top's two sign-offs of R10 were
 still running; their verdicts, the top's release runs and make's own-check
-pass are not in it.
+pass are not in it. The sign-off of the top before the late change had then
+passed every group but DRC, which was running: clocks 16 of 16 (the port
+skew within its limit), electrical 19 of 19, slack 42 of 42, LVS, IR,
+routing, antenna, equivalence and the gate-level bench. That after the late
+change had passed clocks, electrical, slack, frozen (4 of 4) and IR.
 
 .. list-table:: Stage times, 8 threads
    :header-rows: 1

@@ -23,15 +23,15 @@ without a stop or a hand step. When this record was written it had signed off
 the slice before and after the late change of the specification (an ECO on
 the signed-off slice), each also under `signoff run --release`, and had
 routed and repaired the top. The top's two sign-offs of R10 were still
-running, so the top's verdicts below are those of R08, the last complete
-run of the top.
+running in DRC, so no top verdict of R10 is final; R08's, the last complete
+run of the top, stand beside them.
 
 | configuration | `make signoff` (`--record`) | `--release` | run |
 |---|---|---|---|
 | `rpe_slice` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | R10 |
 | `rpe_slice_eco` (after the late change) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | R10 |
-| `pacaya_rpe` | SIGNOFF FAIL, 28 passed; fails clocks (one port register 0.015 ns over the port skew limit) and electrical (one pin 0.004 ns over its slew limit) | not run | R08 |
-| `pacaya_rpe_eco` (closed again after the late change) | SIGNOFF FAIL, 30 passed; fails clocks (the same port register 0.015 ns over the port skew limit) | not run | R08 |
+| `pacaya_rpe` | R10: every group passed, clocks, electrical, slack, LVS and IR among them, but DRC, which was still running at this record; R08: SIGNOFF FAIL, 28 passed (port skew 0.015 ns and one slew 0.004 ns over their limits) | not run | R10, R08 |
+| `pacaya_rpe_eco` (closed again after the late change) | R10: clocks, electrical, slack, frozen and IR passed; DRC, LVS and the remaining groups were still running at this record; R08: SIGNOFF FAIL, 30 passed (the same port register 0.015 ns over the port skew limit) | not run | R10, R08 |
 
 The design is **not signed off**, and release 1.0 is not made: it waits for
 the top's sign-offs of R10 and their `--release` runs. The top's third repair

@@ -83,7 +83,7 @@ eco/            the late change as RTL, model and testbench patches, applied to 
 tests/          model tests, throughput script, generated cases, fault inputs of the own checks
 constraints/    SDC for each level and mode (func, shift)
 flow/           OpenROAD-flow-scripts configurations and hooks of both levels, the repair and ECO stages
-scripts/        own checks: floorplan targets, scan flush, four-state reset, current density, flat timing
+scripts/        own checks: floorplan targets, scan flush, four-state reset, current density, flat timing, antenna ratios; report excerpts
 signoff/        sign-off configurations, the locked limits and the pending list
 designs/        sign-off design files of the slice and of the late change
 runs/           run table, records, layout pictures
@@ -115,8 +115,10 @@ its views and the top closed again with them. `signoff run` judges
 `rpe_slice`, `pacaya_rpe`, `rpe_slice_eco` and `pacaya_rpe_eco`, and `make
 own-checks` runs every line of `scripts/own_checks.txt`: the four-state reset
 check, the scan flush of every chain, flat timing across both levels, the DC
-current density of every supply segment and the floorplan targets, before and
-after the late change. `make handoff` writes the hand-off views of both levels,
+current density of every supply segment, the floorplan targets and the antenna
+ratios of each GDS under a stricter reading of the kit's deck
+(`scripts/checks/antenna_strict.py`, which counts no diode that only a higher
+metal joins, against a bar of 220), before and after the late change. `make handoff` writes the hand-off views of both levels,
 as signed off and after the late change, into `build/handoff`: GDS, LEF, Liberty
 (slow, typical and fast, each written in a session with one corner loaded),
 netlist, SPEF and the SDC of each mode. Other targets: `make slice-place`, `make

@@ -31,7 +31,8 @@ case $level in
     settings+=(REPAIR_SLOW_LIBS="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $views/rpe_slice_slow.lib"
       REPAIR_FAST_LIBS="$platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $views/rpe_slice_fast.lib"
       REPAIR_ROUTE_TCL="$root/flow/pacaya_rpe/fastroute.tcl" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1
-      REPAIR_CLOCK_SLEW=0.15 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8")
+      REPAIR_CLOCK_SLEW=0.15 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
+      BUDGET_VIEWS="$views" BUDGET_SDCS="$root/constraints/rpe_slice.sdc $root/constraints/rpe_slice_shift.sdc")
     # a round's new nets are timed without wires, so each later round repairs from the extraction
     # of the one before. on the clean rebuild (runs R08) the second round left -0.279 ns at the
     # sign-off corner, through CRC XNOR2 gates driving up to 165 fF with 2.1 ns of slew, and a full

@@ -83,6 +83,12 @@ if {[info exists ::env(REPAIR_CLOCK_SLEW)]} {
   }
 }
 
+# a resize-only round of the top also pads slice inputs that reach a slice before its minimum
+# input budget
+if {[info exists ::env(REPAIR_SIZE_ONLY)] && [info exists ::env(BUDGET_VIEWS)]} {
+  source [file join [file dirname [info script]] ../pacaya_rpe/budget_pad.tcl]
+}
+
 # a resize-only round works from an extraction close to the final one, so it also brings port
 # registers that the tree clocked far from the rest back towards their mean
 if {[info exists ::env(REPAIR_SIZE_ONLY)] && [info exists ::env(REPAIR_PORT_SKEW)]} {

@@ -24,6 +24,15 @@ set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(VIEW_DIR)
 set design [[ord::get_db_block] getName]
+
+# the mean clock arrival at the level's registers (its SRAMs left out), midway between early and
+# late, from which its port budgets count. the top pads slice inputs that arrive too early for it
+set clocks [open $::env(VIEW_DIR)/${design}_$::env(VIEW_CORNER).clock w]
+puts $clocks "# mean register clock arrival in ns at the $::env(VIEW_CORNER) corner, written by flow/common/write_views.tcl"
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  puts $clocks [format "%s %.4f" $clock [mean_clock_arrival $clock]]
+}
+close $clocks
 write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $::env(VIEW_DIR)/${design}_$::env(VIEW_CORNER).lib
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef

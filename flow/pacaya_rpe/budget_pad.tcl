@@ -1,0 +1,241 @@
+# slice input budgets
+# the slice was closed with every input arriving no earlier than its mean register clock plus the
+# minimum input delay of its SDC (0.0 ns), and no later than that clock plus the maximum. the top's
+# own hold repair sees only the view's hold arcs (about 0.22 ns after the clock pin at the fast
+# corner), which come from the slice's real input paths and are looser than that budget, so in the
+# R10 run six cmd_data bits of u_slice2, the slice clocked latest, and one scan_in bit of u_slice3
+# reached the slice up to 0.024 ns before its budget (flat timing). this step measures each slice
+# input at both corners against its budget, counted from the slice's clock pin plus the mean
+# register clock arrival that its views give (rpe_slice_CORNER.clock), and puts a delay cell in
+# front of each pin that has less than BUDGET_MARGIN, where the maximum budget leaves room for it.
+# sourced by flow/common/repair_routed.tcl with the extraction read; BUDGET_MEASURE_ONLY reports
+# without a change.
+
+# the margin covers the difference to flat timing across both levels, whose extraction and mean
+# register clock differ: on R10's top this measure read up to 0.047 ns more than flat timing
+set budget_margin [expr {[info exists ::env(BUDGET_MARGIN)] ? $::env(BUDGET_MARGIN) : 0.1}]
+set budget_corners {slow fast}
+# ports that every signed-off mode holds constant
+set budget_constant {scan_en test_mode}
+
+# the budgets of both modes: the latest minimum and the earliest maximum
+proc budget_read {files} {
+  set found {}
+  foreach file $files {
+    set sdc [open $file]
+    foreach line [split [read $sdc] "\n"] {
+      if {![regexp {^\s*set_input_delay\s.*-(max|min)\s+([-0-9.]+)\s+\[get_ports\s+\{?([^\}\]]+)\}?\]} $line -> side delay patterns]} {
+        continue
+      }
+      foreach pattern $patterns {
+        lappend found [list $file $side $delay $pattern]
+      }
+    }
+    close $sdc
+  }
+  if {![llength $found]} {
+    utl::error FLW 960 "no input budget in $files"
+  }
+  return $found
+}
+
+proc budget_of {budgets port} {
+  set limits {}
+  foreach file [lsort -unique [lmap entry $budgets {lindex $entry 0}]] {
+    # the last delay that a file sets on the port holds, as in the timer
+    set mode {}
+    foreach entry $budgets {
+      lassign $entry from side delay pattern
+      if {$from eq $file && [string match $pattern $port]} {
+        dict set mode $side $delay
+      }
+    }
+    if {[dict size $mode] != 2} {
+      return {}
+    }
+    dict set limits min [expr {[dict exists $limits min] ? max([dict get $limits min], [dict get $mode min]) : [dict get $mode min]}]
+    dict set limits max [expr {[dict exists $limits max] ? min([dict get $limits max], [dict get $mode max]) : [dict get $mode max]}]
+  }
+  return $limits
+}
+
+proc budget_means {views corners} {
+  set means {}
+  foreach corner $corners {
+    set file $views/rpe_slice_$corner.clock
+    if {![file exists $file]} {
+      utl::error FLW 961 "no mean register clock in $file"
+    }
+    set text [open $file]
+    foreach line [split [read $text] "\n"] {
+      if {[regexp {^clk\s+([-0-9.]+)$} $line -> time]} {
+        dict set means $corner $time
+      }
+    }
+    close $text
+    if {![dict exists $means $corner]} {
+      utl::error FLW 962 "no clk line in $file"
+    }
+  }
+  return $means
+}
+
+# earliest and latest data arrival at a pin at one corner, in ns, over rising and falling data
+proc budget_arrivals {pin corner} {
+  set early {}
+  set late {}
+  foreach {side store} {min early max late} {
+    foreach edge {-rise_to -fall_to} {
+      foreach end [find_timing_paths $edge $pin -path_delay $side -corner $corner -group_path_count 1] {
+        lappend $store [expr {[$end data_arrival_time] * 1e9}]
+      }
+    }
+  }
+  if {![llength $early] || ![llength $late]} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+}
+
+# the slice's clock pin, midway between early and late as sign-off counts it, in ns
+proc budget_clock {pin corner} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk $corner]} {
+    return {}
+  }
+  return [expr {[dict get $times clk $corner] * 1e9}]
+}
+
+# margins of every timed slice input: {instance/port {corner {min max}}}
+proc budget_margins {insts budgets means corners constant} {
+  # the clock pins' arrivals are read from the timer's paths, so timing has to be up to date
+  sta::worst_slack_cmd max
+  set found {}
+  foreach inst $insts {
+    set name [$inst getName]
+    set clocks {}
+    foreach corner $corners {
+      set time [budget_clock [get_pins $name/clk] $corner]
+      if {$time eq ""} {
+        utl::error FLW 963 "$name/clk has no clk arrival at the $corner corner"
+      }
+      dict set clocks $corner $time
+    }
+    foreach iterm [$inst getITerms] {
+      set port [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || $port eq "clk" || $port in $constant || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set limits [budget_of $budgets $port]
+      if {![dict size $limits]} {
+        utl::error FLW 964 "$name/$port has no input budget"
+      }
+      set pin [get_pins $name/$port]
+      foreach corner $corners {
+        set times [budget_arrivals $pin $corner]
+        if {![llength $times]} {
+          continue
+        }
+        lassign $times early late
+        set mean [expr {[dict get $clocks $corner] + [dict get $means $corner]}]
+        dict set found $name/$port $corner [list [expr {$early - $mean - [dict get $limits min]}] \
+          [expr {$mean + [dict get $limits max] - $late}]]
+      }
+    }
+  }
+  return $found
+}
+
+proc budget_report {margins corners file} {
+  set out [open $file w]
+  puts $out "pin\t[join [lmap corner $corners {format %s_min\t%s_max $corner $corner}] \t]"
+  set worst {}
+  dict for {pin values} $margins {
+    set row [list $pin]
+    foreach corner $corners {
+      if {[dict exists $values $corner]} {
+        lassign [dict get $values $corner] low high
+        lappend row [format %.4f $low] [format %.4f $high]
+        foreach side {min max} value [list $low $high] {
+          if {![dict exists $worst $corner $side] || $value < [lindex [dict get $worst $corner $side] 0]} {
+            dict set worst $corner $side [list $value $pin]
+          }
+        }
+      } else {
+        lappend row - -
+      }
+    }
+    puts $out [join $row \t]
+  }
+  close $out
+  dict for {corner sides} $worst {
+    dict for {side entry} $sides {
+      utl::info FLW 965 [format "slice inputs, %s corner: least %s budget margin %+.3f ns at %s" $corner $side {*}$entry]
+    }
+  }
+}
+
+# delay cells by their delay at a small load from the kit's Liberty (fast, slow), in ns: the first
+# whose delay covers the need at both corners, with the early derate of 0.95, is used, if its
+# delay at the slow corner, with the late derate of 1.05, leaves the maximum budget its margin
+set budget_cells {
+  sg13g2_dlygate4sd1_1 {0.078 0.180}
+  sg13g2_dlygate4sd2_1 {0.116 0.257}
+  sg13g2_dlygate4sd3_1 {0.240 0.538}
+}
+
+set budget_block [ord::get_db_block]
+set budget_insts [lmap inst [$budget_block getInsts] {
+  if {[[$inst getMaster] getName] ne "rpe_slice"} continue
+  set inst
+}]
+set budget_budgets [budget_read $::env(BUDGET_SDCS)]
+set budget_clock_means [budget_means $::env(BUDGET_VIEWS) $budget_corners]
+utl::info FLW 966 "slice mean register clock [join [lmap corner $budget_corners {format "%s %.3f ns" $corner [dict get $budget_clock_means $corner]}] {, }]"
+set budget_before [budget_margins $budget_insts $budget_budgets $budget_clock_means $budget_corners $budget_constant]
+budget_report $budget_before $budget_corners $out/budgets_before.tsv
+
+if {![info exists ::env(BUDGET_MEASURE_ONLY)]} {
+  set dbu [$budget_block getDbUnitsPerMicron]
+  set count 0
+  dict for {pin values} $budget_before {
+    set need {}
+    set room 1e30
+    foreach corner $budget_corners {
+      if {![dict exists $values $corner]} continue
+      lassign [dict get $values $corner] low high
+      dict set need $corner [expr {$budget_margin - $low}]
+      if {$corner eq "slow"} {
+        set room [expr {$high - $budget_margin}]
+      }
+    }
+    foreach corner $budget_corners {
+      if {![dict exists $need $corner]} {
+        dict set need $corner 0.0
+      }
+    }
+    if {[tcl::mathfunc::max {*}[dict values $need]] <= 0} {
+      continue
+    }
+    set chosen {}
+    foreach {cell delays} $budget_cells {
+      lassign $delays fast slow
+      if {0.95 * $fast >= [dict get $need fast] && 0.95 * $slow >= [dict get $need slow]} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq "" || 1.05 * [lindex [dict get $budget_cells $chosen] 1] > $room} {
+      utl::warn FLW 967 [format "%s: no delay cell fits, %.3f ns needed, %.3f ns of room" $pin \
+        [tcl::mathfunc::max {*}[dict values $need]] $room]
+      continue
+    }
+    set load [get_pins $pin]
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    insert_buffer -buffer_cell $chosen -load_pins $load -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name budget_pad_$count -net_name budget_net_$count
+    utl::info FLW 968 [format "%s: %s for %s" $pin $chosen [join [lmap corner $budget_corners {format "%.3f ns at %s" [dict get $need $corner] $corner}] {, }]]
+    incr count
+  }
+  utl::info FLW 969 "$count slice inputs padded to their minimum budget"
+}

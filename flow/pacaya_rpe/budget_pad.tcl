@@ -198,6 +198,7 @@ budget_report $budget_before $budget_corners $out/budgets_before.tsv
 if {![info exists ::env(BUDGET_MEASURE_ONLY)]} {
   set dbu [$budget_block getDbUnitsPerMicron]
   set count 0
+  set padded 0
   dict for {pin values} $budget_before {
     set need {}
     set room 1e30
@@ -230,12 +231,17 @@ if {![info exists ::env(BUDGET_MEASURE_ONLY)]} {
         [tcl::mathfunc::max {*}[dict values $need]] $room]
       continue
     }
+    # names continue after the pads of earlier rounds
+    while {[$budget_block findInst budget_pad_$count] ne "NULL" || [$budget_block findNet budget_net_$count] ne "NULL"} {
+      incr count
+    }
     set load [get_pins $pin]
     lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
     insert_buffer -buffer_cell $chosen -load_pins $load -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name budget_pad_$count -net_name budget_net_$count
     utl::info FLW 968 [format "%s: %s for %s" $pin $chosen [join [lmap corner $budget_corners {format "%.3f ns at %s" [dict get $need $corner] $corner}] {, }]]
     incr count
+    incr padded
   }
-  utl::info FLW 969 "$count slice inputs padded to their minimum budget"
+  utl::info FLW 969 "$padded slice inputs padded to their minimum budget"
 }

@@ -218,30 +218,74 @@ if {![info exists ::env(BUDGET_MEASURE_ONLY)]} {
     if {[tcl::mathfunc::max {*}[dict values $need]] <= 0} {
       continue
     }
+    # a pin that an earlier round padded gets a slower pad in place of its own, so that each pin
+    # keeps one pad
+    set load [get_pins $pin]
+    set net [[sta::sta_to_db_pin $load] getNet]
+    set driver [$net getFirstOutput]
+    set pad NULL
+    set current {0.0 0.0}
+    if {$driver ne "NULL" && [$net getITermCount] == 2 && [string match budget_pad_* [[$driver getInst] getName]]} {
+      set pad [$driver getInst]
+      if {![dict exists $budget_cells [[$pad getMaster] getName]]} {
+        utl::warn FLW 970 "$pin: [$pad getName] is no delay cell of this step, left as it is"
+        continue
+      }
+      set current [dict get $budget_cells [[$pad getMaster] getName]]
+    }
     set chosen {}
     foreach {cell delays} $budget_cells {
       lassign $delays fast slow
-      if {0.95 * $fast >= [dict get $need fast] && 0.95 * $slow >= [dict get $need slow]} {
+      if {0.95 * ($fast - [lindex $current 0]) >= [dict get $need fast] &&
+          0.95 * ($slow - [lindex $current 1]) >= [dict get $need slow]} {
         set chosen $cell
         break
       }
     }
-    if {$chosen eq "" || 1.05 * [lindex [dict get $budget_cells $chosen] 1] > $room} {
+    if {$chosen eq "" || 1.05 * ([lindex [dict get $budget_cells $chosen] 1] - [lindex $current 1]) > $room} {
       utl::warn FLW 967 [format "%s: no delay cell fits, %.3f ns needed, %.3f ns of room" $pin \
         [tcl::mathfunc::max {*}[dict values $need]] $room]
+      continue
+    }
+    set needs [join [lmap corner $budget_corners {format "%.3f ns at %s" [dict get $need $corner] $corner}] {, }]
+    if {$pad ne "NULL"} {
+      $pad swapMaster [[ord::get_db] findMaster $chosen]
+      utl::info FLW 968 [format "%s: %s now %s for %s" $pin [$pad getName] $chosen $needs]
+      incr padded
       continue
     }
     # names continue after the pads of earlier rounds
     while {[$budget_block findInst budget_pad_$count] ne "NULL" || [$budget_block findNet budget_net_$count] ne "NULL"} {
       incr count
     }
-    set load [get_pins $pin]
     lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
     insert_buffer -buffer_cell $chosen -load_pins $load -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name budget_pad_$count -net_name budget_net_$count
-    utl::info FLW 968 [format "%s: %s for %s" $pin $chosen [join [lmap corner $budget_corners {format "%.3f ns at %s" [dict get $need $corner] $corner}] {, }]]
+    utl::info FLW 968 [format "%s: %s for %s" $pin $chosen $needs]
     incr count
     incr padded
   }
   utl::info FLW 969 "$padded slice inputs padded to their minimum budget"
+
+  # the new pads stand on the slice's pins until they are legalized. in R11 the ECO round's full
+  # global route stopped (vector range check) on seven pads left there, so they are legalized at
+  # once, with only them free to move
+  set new_pads [lmap inst [$budget_block getInsts] {
+    if {![string match budget_pad_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED" ||
+        [info exists before([$inst getName])]} continue
+    set inst
+  }]
+  if {[llength $new_pads]} {
+    set held {}
+    foreach inst [$budget_block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_pads} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+  }
 }

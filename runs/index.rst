@@ -120,13 +120,22 @@ router's count. The record of each run follows the table.
      - 20,643 cells, 167 instances changed
    * - `R10 clean rebuild`_
      - pacaya_rpe
-     - repair in three rounds; sign-offs running at this record
-     - +0.333 (flow's report)
-     -
-     - +0.049 (flow's report)
+     - repair in three rounds, full sign-off: SIGNOFF PASS
+     - +0.130
      - 0
-     -
-     -
+     - +0.052
+     - 0
+     - 0
+     - 45,457 cells, 822,146 um2 of cells
+   * - `R10 clean rebuild`_
+     - pacaya_rpe, late change
+     - one resize-only round, full sign-off: SIGNOFF PASS
+     - +0.130
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 45,457 cells
    * - `R04 bench and mutants`_
      - both
      - RTL bench, coverage, mutants
@@ -770,13 +779,16 @@ R10 clean rebuild
 or a script pulled in between stages. The run before it, R09 (commit
 a09bdc3), had reproduced R08's slice and late change figure for figure when
 its machine was shut down during the top's detailed route, so nothing of R09
-is used. At the time of this record the top's two sign-offs of R10 were
-still running; their verdicts, the top's release runs and make's own-check
-pass are not in it. The sign-off of the top before the late change had then
-passed every group but DRC, which was running: clocks 16 of 16 (the port
-skew within its limit), electrical 19 of 19, slack 42 of 42, LVS, IR,
-routing, antenna, equivalence and the gate-level bench. That after the late
-change had passed clocks, electrical, slack, frozen (4 of 4) and IR.
+is used. The session that ran R10 ended while the top's two sign-offs were
+in DRC, and every process stopped with it. Both sign-offs were then run
+again in the same build folder with the commands of their make targets
+(``signoff run signoff/pacaya_rpe.toml --out build/signoff/pacaya_rpe -j 8
+--record`` and the same for ``pacaya_rpe_eco``), side by side from 15:37 of
+the next session, and both passed: ``pacaya_rpe`` with 30 passed and
+``pacaya_rpe_eco`` with 31 (``pacaya_rpe_signoff.txt``,
+``pacaya_rpe_eco_signoff.txt``), DRC taking 86 and 88 minutes of each beside
+the other. ``runs/signoff.csv`` holds the figures of these two runs and of
+the slice's.
 
 .. list-table:: Stage times, 8 threads
    :header-rows: 1
@@ -795,13 +807,13 @@ change had passed clocks, electrical, slack, frozen (4 of 4) and IR.
      - 13:12 to 14:52 (3 rounds)
    * - sign-off
      - 10:32 to 10:53
-     - from 14:52, running at this record
+     - from 14:52, stopped in DRC with the session; again 15:37 to 17:04
    * - late change
      - 10:33 to 11:00
-     - from 14:52, running at this record
+     - 14:52 to 15:00 (one round)
    * - sign-off after the late change
      - 11:00 to 11:22
-     - not started at this record
+     - from 15:02, stopped in DRC with the session; again 15:37 to 17:06
 
 The top began only after the slice's sign-off, since ``make -j2`` ran that
 and the late change first. The slice's sign-off (``rpe_slice_signoff.txt``)
@@ -845,3 +857,15 @@ miss their minimum: six bits of ``u_slice2``'s ``cmd_data`` (worst
 at the slow one) and ``u_slice3``'s ``scan_in[4]`` by 0.005 ns. The DC
 current density of the top's grid (``current_density.py``, from the
 sign-off's static analysis) passed with 0.515 of the LEF limit.
+
+The remaining own-check lines ran in the next session, again by hand in the
+same build folder with the lines of ``scripts/own_checks.txt``. After the
+late change the top's scan flush (32 chains), floorplan check and current
+density (0.515) passed. The strict antenna check of the top's GDS found 18
+items over the kit's limit of 200, the worst at 201.3, none over the bar of
+220, before and after the late change, so both passed. Flat timing after the
+late change (``build/flat_sta/eco``) meets setup (+0.097 ns) and hold
+(+0.161 ns slow, +0.052 ns fast) and misses the same three budgets:
+``u_slice2`` ``cmd_data[54]`` by 0.025 ns (fast), ``cmd_data[63]`` by
+0.020 ns (slow) and ``u_slice3`` ``scan_in[4]`` by 0.007 ns (fast). So every
+own check of R10 passes but flat timing, before and after the late change.

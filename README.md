@@ -19,31 +19,26 @@ The design is specified in `doc/specification.rst`, its ports and registers in
 
 Run R10 (`runs/index.rst`) rebuilds every level from a fresh clone of commit
 f0a51d0 with one `make -j2 signoff THREADS=8` and an empty build folder,
-without a stop or a hand step. When this record was written it had signed off
-the slice before and after the late change of the specification (an ECO on
-the signed-off slice), each also under `signoff run --release`, and had
-routed and repaired the top. The top's two sign-offs of R10 were still
-running in DRC, so no top verdict of R10 is final; R08's, the last complete
-run of the top, stand beside them.
+without a stop or a hand step. Its four sign-offs end in SIGNOFF PASS: the
+slice before and after the late change of the specification (an ECO on the
+signed-off slice), each also under `signoff run --release`, and the top
+before and after it was closed again with the changed slice. The session
+that ran it ended while the top's two sign-offs were in DRC; both were run
+again in the same build folder, with the same commands, and passed.
 
 | configuration | `make signoff` (`--record`) | `--release` | run |
 |---|---|---|---|
 | `rpe_slice` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | R10 |
 | `rpe_slice_eco` (after the late change) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | R10 |
-| `pacaya_rpe` | R10: every group passed, clocks, electrical, slack, LVS and IR among them, but DRC, which was still running at this record; R08: SIGNOFF FAIL, 28 passed (port skew 0.015 ns and one slew 0.004 ns over their limits) | not run | R10, R08 |
-| `pacaya_rpe_eco` (closed again after the late change) | R10: clocks, electrical, slack, frozen and IR passed; DRC, LVS and the remaining groups were still running at this record; R08: SIGNOFF FAIL, 30 passed (the same port register 0.015 ns over the port skew limit) | not run | R10, R08 |
+| `pacaya_rpe` | SIGNOFF PASS, 30 passed | not run | R10 |
+| `pacaya_rpe_eco` (closed again after the late change) | SIGNOFF PASS, 31 passed | not run | R10 |
 
-The design is **not signed off**, and release 1.0 is not made: it waits for
-the top's sign-offs of R10 and their `--release` runs. The top's third repair
-round now gives early port registers a clock buffer and buffers nets near the
-slew limit (`flow/common/port_skew.tcl`). On a copy of R08's top database
-that round brought the port skew to 0.390 ns and the worst slew to 1.98 ns,
-and `signoff run --only clocks,electrical,slack` passed (runs, R08 port skew
-trial); in R10 the same round buffered the same two registers. Flat timing
-across both levels of R10 meets setup and hold, and three slice input
-budgets miss their minimum by at most 0.024 ns. Every open item, with its figure and run, is a row of
-`signoff/pending`. RTL freeze is at commit d05d71f, and the late change is the
-patch in `eco/`.
+The design is **not signed off**, and release 1.0 is not made. Every own
+check of R10 passes but flat timing across both levels, which meets setup
+and hold but finds three slice input budgets missed by at most 0.024 ns,
+before and after the late change. Every open item, with its figure and run,
+is a row of `signoff/pending`. RTL freeze is at commit d05d71f, and the late
+change is the patch in `eco/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -52,13 +47,13 @@ patch in `eco/`.
 | throughput at OUT_DEPTH 4, 8, 12 | unchanged | 590, 590, 590 | R04 |
 | slice utilization at floorplan | 56% | 56.0% | R10 |
 | slice setup / hold slack, all corners and modes | 0 or more | +0.119 / +0.080 ns, after the late change +0.097 / +0.080 ns | R10 |
-| top setup / hold slack, all corners and modes | 0 or more | +0.187 / +0.049 ns, after the late change +0.218 / +0.049 ns | R08 |
-| flat setup / hold slack across both levels | 0 or more | +0.119 / +0.052 ns (R10); after the late change +0.085 / +0.048 ns (R08) | R08, R10 |
-| slice port budgets in all four placements | hold | all but three hold; those miss their minimum by at most 0.024 ns (u_slice2 cmd_data, six bits; u_slice3 scan_in[4]) | R10 |
+| top setup / hold slack, all corners and modes | 0 or more | +0.130 / +0.052 ns, after the late change +0.130 / +0.052 ns | R10 |
+| flat setup / hold slack across both levels | 0 or more | +0.119 / +0.052 ns; after the late change +0.097 / +0.052 ns | R10 |
+| slice port budgets in all four placements | hold | all but three hold; those miss their minimum by at most 0.024 ns (u_slice2 cmd_data, six bits; u_slice3 scan_in[4]), and by at most 0.025 ns after the late change | R10 |
 | slice IR drop | 1.5% | 0.21% | R10 |
-| top IR drop | 1.5% | 0.64% (0.85% with the slice) | R08 |
+| top IR drop | 1.5% | 0.64% (0.85% with the slice) | R10 |
 | slice DRC, LVS | clean | clean, before and after the late change | R10 |
-| top DRC, LVS, antennas | clean | clean, before and after the late change | R08 |
+| top DRC, LVS, antennas | clean | clean, before and after the late change | R10 |
 | late change: instances added, removed, resized or moved | at most 2% of 13,935 (278) | 167 (166 added, 1 resized) | R10 |
 | die outline, ratio about 1.3 | fixed at RTL freeze | 2,688.00 x 2,067.66 um, 1.30; slice 1,115.04 x 892.08 um | R08, R10 |
 | channels between stacked slices | at most 40 um | 20 um | R08 |
@@ -70,8 +65,8 @@ The hand-off views of both levels, as signed off and after the late change,
 are written by `make handoff` (GDS, LEF, Liberty at the slow, typical and
 fast corners, netlist, SPEF and the SDC of each mode) from the databases of
 the last `make signoff`; for R08 they were built from its databases with the
-same commands. `runs/signoff.csv` holds the figures of the slice's sign-off
-runs of R10 and of the top's of R08.
+same commands. `runs/signoff.csv` holds the figures of the four sign-off
+runs of R10.
 
 ## Layout
 

@@ -171,8 +171,12 @@ must arrive between the minimum and the maximum, and an output leaves the top
 at most the maximum of the next cycle and asks no hold beyond the minimum.
 The margins are those of flat timing of both levels in the four placements
 (``scripts/timing/flat_sta.py``, functional mode, the worse of the slow and
-fast corners, R08). A negative margin is a budget missed, though hold and
-setup themselves are met.
+fast corners, runs R12), each the least over the group's ports, as
+``scripts/reports/budget_margins.py`` prints them from that run's tables.
+Every budget holds. The top's last repair round pads each slice input that
+would reach its slice less than 0.1 ns after the slice's mean register clock
+with a delay cell (``flow/pacaya_rpe/budget_pad.tcl``), which is what keeps
+the minimum of the command and chain inputs.
 
 .. list-table::
    :header-rows: 1
@@ -191,58 +195,58 @@ setup themselves are met.
      - 0 / 4.5
      - 1.1 mm of buffered wire from the spine, 2.4 ns for clock skew and
        detours
-     - +1.818 / +0.034
-     - +0.594 / +0.057
-     - +1.040 / -0.028
-     - +0.763 / +0.012
+     - +1.693 / +0.096
+     - +0.651 / +0.094
+     - +1.075 / +0.080
+     - +0.809 / +0.092
    * - ``res_ready``
      - in
      - 0 / 4.5
      - as the commands
-     - +1.294 / +0.484
-     - -0.028 / +0.817
-     - +1.338 / +0.442
-     - +0.146 / +0.758
+     - +1.340 / +0.471
+     - +0.036 / +0.807
+     - +1.360 / +0.444
+     - +0.200 / +0.752
    * - ``rst_n``
      - in
      - 0 / 4.5
      - released like a command input
-     - +2.762 / +0.434
-     - +1.996 / +0.680
-     - +2.384 / +0.541
-     - +2.161 / +0.628
+     - +2.729 / +0.440
+     - +1.938 / +0.698
+     - +2.315 / +0.562
+     - +2.093 / +0.648
    * - ``scan_in`` (functional mode)
      - in
      - 0 / 5.5
      - up to 1.5 mm from the north test ports (R07)
-     - +0.472 / +0.036
-     - +0.643 / +0.062
-     - +0.709 / +0.025
-     - +0.869 / -0.002
+     - +0.249 / +0.117
+     - +0.653 / +0.143
+     - +0.718 / +0.127
+     - +0.871 / +0.115
    * - ``res_data``, ``res_err``
      - out
      - 0 / 4.0
      - the command wire back to the gather register
-     - +2.067 / +0.098
-     - +1.857 / +0.130
-     - +2.078 / -0.022
-     - +2.117 / +0.229
+     - +2.070 / +0.135
+     - +1.861 / +0.130
+     - +1.936 / +0.015
+     - +2.124 / +0.212
    * - ``res_valid``
      - out
      - 0 / 6.0
      - the join into the gather clock gate's early enable (R06, R08)
-     - +0.891 / +0.150
-     - +0.497 / +0.281
-     - +0.992 / +0.138
-     - +0.764 / +0.211
+     - +0.853 / +0.163
+     - +0.464 / +0.291
+     - +0.974 / +0.141
+     - +0.708 / +0.225
    * - ``scan_out`` (functional mode)
      - out
      - 0 / 5.0
      - up to 1.5 mm to the north test ports (R07)
-     - +1.120 / +0.283
-     - +1.996 / +0.033
-     - +0.923 / +0.355
-     - +1.873 / +0.131
+     - +1.047 / +0.300
+     - +1.985 / +0.038
+     - +0.940 / +0.351
+     - +1.871 / +0.130
 
 In shift mode the scan ports have 0 / 15 ns and every other port keeps its
 functional window.
@@ -302,7 +306,7 @@ the same and the top was closed again with the new timing views only. The
 RTL change is one line in ``rpe_slice.sv``, kept in ``eco/rtl.patch``, and
 the layout is equivalent to the patched RTL.
 
-.. list-table:: Instances changed by the late change (runs R08)
+.. list-table:: Instances changed by the late change (runs R08, the same in R10)
    :header-rows: 1
 
    * - class
@@ -321,11 +325,13 @@ the layout is equivalent to the patched RTL.
      - 167
 
 The top was closed again with one round that only resizes, on the slice's
-new views and GDS: one buffer added, two cells resized, 53 nets rerouted. Its
-setup slack went from +0.187 ns to +0.218 ns, hold stayed at +0.049 ns, and
-its power on the workload from 323.9 mW to 325.5 mW (runs R08).
+new views and GDS. That round also pads slice inputs to their minimum budget
+against the new views: it gave seven inputs a delay cell and resized one
+cell, and rerouted 16 nets. Its setup slack stayed at +0.115 ns and hold at
++0.045 ns, and its power on the workload went from 324.0 mW to 325.6 mW
+(runs R12).
 
-.. list-table:: The slice before and after the late change (runs R08, slow corner for setup, fast for hold)
+.. list-table:: The slice before and after the late change (runs R08, the same in R10; slow corner for setup, fast for hold)
    :header-rows: 1
 
    * - figure
@@ -368,7 +374,8 @@ signals should be routed over it.
 The straps are 50 um apart, VSS at y = 21.34 + 50k um and VDD at
 y = 46.34 + 50k um, and their ends lie at x = 13.08 um on the west edge and
 x = 2,674.92 um on the east edge. Fed there, the static drop on the workload
-(runs R08) is 0.64% in the top and 0.21% in each slice, 0.85% together
-against 3%, and the worst DC current of any grid segment is 0.512 of the
+(runs R12) is 0.64% in the top and 0.21% in each slice (R10), 0.85% together
+against 3%, and the worst DC current of any grid segment is 0.514 of the
 LEF limit in the top and 0.429 in the slice (0.426 after the late change).
-The block draws 323.9 mW on the workload at the typical corner.
+The block draws 324.0 mW on the workload at the typical corner (325.6 mW
+after the late change).

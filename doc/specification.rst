@@ -645,11 +645,11 @@ edge at the slow corner against 3.41 to 3.72 ns at the slices' registers
 registers, so the slice keeps 7.5 - 0.225 - 6.0 = 1.275 ns to its pin. The
 top's 6.0 ns cover the join, a four-input NAND of the valids, the AND with
 ``res_ready``, the drivers of the pop and the wire to the gate, the gate's
-setup time of 0.359 ns and the gate clock's lead. Flat timing of R08
+setup time of 0.359 ns and the gate clock's lead. Flat timing of R12
 (``scripts/timing/flat_sta.py``, which reports this path in each placement)
 gives these slacks at the gate's enable:
 
-.. list-table:: ``res_valid`` to the gather clock gate (ns, R08)
+.. list-table:: ``res_valid`` to the gather clock gate (ns, R12)
    :header-rows: 1
 
    * - placement
@@ -658,25 +658,25 @@ gives these slacks at the gate's enable:
      - setup, fast
      - hold, fast
    * - ``u_slice0``
-     - +1.171
-     - +5.083
-     - +4.832
-     - +1.995
+     - +1.149
+     - +5.068
+     - +4.828
+     - +1.992
    * - ``u_slice1``
-     - +0.857
-     - +5.134
-     - +4.671
-     - +2.044
+     - +0.832
+     - +5.123
+     - +4.667
+     - +2.041
    * - ``u_slice2``
-     - +1.464
-     - +4.858
-     - +4.904
-     - +1.938
+     - +1.471
+     - +4.817
+     - +4.912
+     - +1.925
    * - ``u_slice3``
-     - +0.591
-     - +5.526
-     - +4.618
-     - +2.166
+     - +0.542
+     - +5.528
+     - +4.609
+     - +2.165
 
 No placement is within 0.1 ns of failing, so the join stays on the clock
 gate's enable and the valids are not registered in the spine. The least
@@ -691,11 +691,23 @@ inputs 5.0 ns after the clock at the slice pins and the chain outputs needing
 scan pins of single flops.
 
 The minimum of 0 makes the slice meet hold at its ports without help from
-the wire. The pins face the spine in both orientations, and the top's tree
-evens out the slices' clock pins (``flow/pacaya_rpe/slice_clocks.tcl``), so
-the slices' mean register clocks lie within 0.31 ns of each other at the slow
-corner (R08). Flat timing of R08 finds every budget held in the four
-placements except by at most 0.030 ns (``signoff/pending``, flat_sta).
+the wire, so the top must not deliver an input before the slice's mean
+register clock. The pins face the spine in both orientations, and the top's
+tree evens out the slices' clock pins (``flow/pacaya_rpe/slice_clocks.tcl``),
+so the slices' mean register clocks lie within 0.30 ns of each other at the
+slow corner and 0.08 ns at the fast one (runs R10 and R12). Without more,
+six command inputs of ``u_slice2``, the slice clocked latest, and one chain
+input of ``u_slice3`` arrived up to 0.024 ns before their slice's mean
+register clock in R10, with the top's own hold met. The top's hold repair
+cannot see this bound, since the views' hold arcs at the pins (about 0.22 ns after
+the clock pin at the fast corner) come from the slice's actual input paths.
+The top's last repair round therefore measures every slice input at both
+corners against its budget, counted from the slice's clock pin plus the mean
+register clock arrival that the slice's views give for the corner, and puts
+a delay cell in front of each input with less than 0.1 ns
+(``flow/pacaya_rpe/budget_pad.tcl``); the 0.1 ns covers the difference to
+flat timing, which read up to 0.047 ns less on R10's top. In R12 it padded
+144 inputs, and flat timing finds every budget held in the four placements.
 
 .. list-table::
    :header-rows: 1

@@ -136,6 +136,24 @@ router's count. The record of each run follows the table.
      - 0
      - 0
      - 45,457 cells
+   * - `R11 and R12 slice input budgets`_
+     - pacaya_rpe
+     - R12: last repair round again, with slice inputs padded; full sign-off: SIGNOFF PASS
+     - +0.115
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 45,601 cells, 824,237 um2 of cells
+   * - `R11 and R12 slice input budgets`_
+     - pacaya_rpe, late change
+     - R12: one resize-only round with padding, full sign-off: SIGNOFF PASS
+     - +0.115
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 45,608 cells, 824,340 um2 of cells
    * - `R04 bench and mutants`_
      - both
      - RTL bench, coverage, mutants
@@ -787,8 +805,8 @@ again in the same build folder with the commands of their make targets
 the next session, and both passed: ``pacaya_rpe`` with 30 passed and
 ``pacaya_rpe_eco`` with 31 (``pacaya_rpe_signoff.txt``,
 ``pacaya_rpe_eco_signoff.txt``), DRC taking 86 and 88 minutes of each beside
-the other. ``runs/signoff.csv`` holds the figures of these two runs and of
-the slice's.
+the other. Their figures went into ``runs/signoff.csv``, whose top rows R12
+later replaced.
 
 .. list-table:: Stage times, 8 threads
    :header-rows: 1
@@ -835,8 +853,7 @@ found. Detailed routing took 1 h 54 min with three rounds of antenna repair
 ``u_seq.gb_data[249]`` one, as in the trial, and buffered 12 nets near the
 slew limit. The flow's report of the last round reads +0.333 ns of setup
 and +0.049 ns of hold, against +0.325 ns and +0.049 ns after R08's third
-round. The routed top is ``pacaya_rpe_routed.png``, rendered from this
-round's merged GDS.
+round.
 
 The own-check lines were also run by hand in the same build folder, each as
 soon as its inputs existed, so that their results came before this record:
@@ -869,3 +886,117 @@ late change (``build/flat_sta/eco``) meets setup (+0.097 ns) and hold
 ``u_slice2`` ``cmd_data[54]`` by 0.025 ns (fast), ``cmd_data[63]`` by
 0.020 ns (slow) and ``u_slice3`` ``scan_in[4]`` by 0.007 ns (fast). So every
 own check of R10 passes but flat timing, before and after the late change.
+
+R11 and R12 slice input budgets
+-------------------------------
+
+Flat timing of R10 left three slice input budgets missed by up to 0.024 ns,
+with every path's hold met. The cause is in the top. Each input of the
+slice must reach it no earlier than the slice's mean register clock plus the
+minimum of 0 ns. The command registers sit in the spine, and for six
+``cmd_data`` bits of ``u_slice2`` and one ``scan_in`` bit of ``u_slice3``
+their clock-to-output and wire alone came to less than that. The top's hold
+repair sees only the views' hold arcs at the slice pins (0.22 to 0.23 ns
+after the clock pin at the fast corner for ``cmd_data[54]``), which come from the
+slice's real input paths and are looser than the budget. The slices' clocks
+are not the cause: their clock pins and mean register clocks stayed as they
+were (table below), and the slice clocked latest, ``u_slice2``, is within
+0.02 ns of ``u_slice0``.
+
+.. list-table:: Slice clock pins (flow's extraction of the repaired top,
+   midway between early and late) and mean register clocks (flat timing), ns
+   :header-rows: 1
+
+   * - slice
+     - clock pin, slow: R10 / R12
+     - clock pin, fast: R10 / R12
+     - mean register clock, slow: R10 / R12
+     - mean register clock, fast: R10 / R12
+   * - ``u_slice0``
+     - 2.204 / 2.204
+     - 0.939 / 0.939
+     - 3.691 / 3.691
+     - 1.639 / 1.639
+   * - ``u_slice1``
+     - 1.917 / 1.922
+     - 0.876 / 0.878
+     - 3.404 / 3.409
+     - 1.576 / 1.578
+   * - ``u_slice2``
+     - 2.181 / 2.181
+     - 0.941 / 0.941
+     - 3.700 / 3.700
+     - 1.659 / 1.658
+   * - ``u_slice3``
+     - 2.066 / 2.067
+     - 0.921 / 0.921
+     - 3.555 / 3.556
+     - 1.623 / 1.622
+
+The slice's views now also give its mean register clock at each corner
+(``rpe_slice_CORNER.clock``, written by ``flow/common/write_views.tcl``:
+1.472 ns slow and 0.697 ns fast, 1.475 and 0.699 after the late change),
+and each resize-only repair round of the top runs
+``flow/pacaya_rpe/budget_pad.tcl``. It measures every slice input at both
+corners against the budgets of both modes, counted from the slice's clock
+pin plus that mean, and puts a delay cell (``sg13g2_dlygate4sd1_1`` to
+``sd3_1``, the smallest whose delay covers the need) in front of each input
+with less than 0.1 ns, where the maximum budget leaves room for it. On R10's
+repaired top this measure read -0.003 ns at worst where flat timing read
+-0.024 ns, and up to 0.047 ns more than flat timing at the slow corner, which
+the 0.1 ns covers.
+
+R11 (commit a257743) restarted a copy of R10's build at the top's last
+repair round, from its second round's database. The round padded 144 inputs
+and changed 164 cells (``r12_repair.txt`` has the same counts); the flow's
+report read +0.333 ns of setup and +0.042 ns of hold. Flat timing on its
+sign-off extraction passed every budget in the four placements. The top's
+round after the late change then padded seven more inputs whose margin had
+come to 0.093 ns, and its full global route stopped with a vector range
+check. A session on the same database that legalized the seven pads right
+after insertion, with every other cell locked, routed through, so the step
+now does that (commit d9a55f0), and resizes a pad that an earlier round put
+in rather than adding a second. R11's sign-off had passed every group but
+DRC when it was stopped to make room for R12; none of its figures stand.
+
+R12 (commit d9a55f0) restarted R10's build the same way: the slice's two
+levels and the top's first two repair rounds are R10's, and the views are
+those that ``views.sh`` wrote in R11 from R10's slice databases (the same
+Liberty, byte for byte, with the new mean clock files). The top's last round
+and the round after the late change ran with the make targets' commands
+(``r12_repair.txt``): 144 inputs padded and 164 cells changed, then 7 inputs
+padded and 8 cells changed after the late change, whose global route passed.
+
+``pacaya_rpe``'s sign-off of R12 (``signoff run signoff/pacaya_rpe.toml
+--out build/signoff/pacaya_rpe -j 8 --record``) passed with 30 passed
+(``pacaya_rpe_signoff.txt``): setup +0.115 ns, hold +0.045 ns, port skew
+0.393 ns, IR drop 0.64%, 324.0 mW, DRC and LVS clean, 45,601 placed cells
+(144 more than R10). After the late change, ``pacaya_rpe_eco``'s sign-off passed with 31
+passed (``pacaya_rpe_eco_signoff.txt``, frozen pins, pin order, outline and
+logic kept): setup +0.115 ns, hold +0.045 ns, port skew 0.393 ns, IR drop
+0.64%, 325.6 mW, DRC and LVS clean, 45,608 placed cells. ``runs/signoff.csv``
+holds the figures of these two runs and of R10's slice runs, which R12
+keeps.
+
+Every own-check line ran in R12's build folder with the command of
+``scripts/own_checks.txt``, each as soon as its inputs existed. Flat timing
+across both levels passes before and after the late change
+(``build/flat_sta/final`` and ``eco``): setup +0.115 ns and +0.097 ns, hold
++0.162 ns (slow) and +0.045 ns (fast) in both, and every slice budget holds
+in the four placements, in both modes and at both corners. The least
+margins are those of outputs and of ``res_ready``, which the step does not
+touch: ``u_slice2`` ``res_data[8]`` +0.015 ns (minimum, fast), ``u_slice1``
+``res_ready`` +0.036 ns (maximum, slow) and ``u_slice1`` ``scan_out[4]``
++0.038 ns (minimum, slow). The least input minimum is +0.080 ns
+(``u_slice2`` ``cmd_data``, fast). The ``res_valid`` join has +0.542 ns or
+more in every placement (``u_slice3``, slow). The scan flush of every chain
+(32 at the top with the slices, 5 in the slice), the four-state reset check
+of both levels with and without the patch, the floorplan checks, the DC
+current density (0.514 of the LEF limit in the top, 0.429 and 0.426 in the
+slice) and the strict antenna check (18 items in the top's GDS, worst ratio
+201.3, none over 220, before and after the late change; none in the slice)
+passed. The slice's lines ran on R10's slice databases, which R12 keeps.
+
+``make handoff`` wrote the views of both levels as signed off and after the
+late change from R12's databases in 5 min 19 s (``build/handoff``, 348 MB).
+The routed top is ``pacaya_rpe_routed.png``, rendered from R12's GDS.

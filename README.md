@@ -47,26 +47,26 @@ change is the patch in `eco/`.
 | throughput at OUT_DEPTH 4, 8, 12 | unchanged | 590, 590, 590 | R04 |
 | slice utilization at floorplan | 56% | 56.0% | R10 |
 | slice setup / hold slack, all corners and modes | 0 or more | +0.119 / +0.080 ns, after the late change +0.097 / +0.080 ns | R10 |
-| top setup / hold slack, all corners and modes | 0 or more | +0.130 / +0.052 ns, after the late change +0.130 / +0.052 ns | R10 |
-| flat setup / hold slack across both levels | 0 or more | +0.119 / +0.052 ns; after the late change +0.097 / +0.052 ns | R10 |
-| slice port budgets in all four placements | hold | all but three hold; those miss their minimum by at most 0.024 ns (u_slice2 cmd_data, six bits; u_slice3 scan_in[4]), and by at most 0.025 ns after the late change | R10 |
+| top setup / hold slack, all corners and modes | 0 or more | +0.115 / +0.045 ns, after the late change +0.115 / +0.045 ns | R12 |
+| flat setup / hold slack across both levels | 0 or more | +0.115 / +0.045 ns; after the late change +0.097 / +0.045 ns | R12 |
+| slice port budgets in all four placements | hold | all hold, least margin +0.015 ns (u_slice2 res_data[8], minimum), +0.016 ns after the late change; in R10 three inputs missed by up to 0.025 ns | R12, R10 |
 | slice IR drop | 1.5% | 0.21% | R10 |
-| top IR drop | 1.5% | 0.64% (0.85% with the slice) | R10 |
+| top IR drop | 1.5% | 0.64% (0.85% with the slice) | R12 |
 | slice DRC, LVS | clean | clean, before and after the late change | R10 |
-| top DRC, LVS, antennas | clean | clean, before and after the late change | R10 |
+| top DRC, LVS, antennas | clean | clean, before and after the late change | R12 |
 | late change: instances added, removed, resized or moved | at most 2% of 13,935 (278) | 167 (166 added, 1 resized) | R10 |
 | die outline, ratio about 1.3 | fixed at RTL freeze | 2,688.00 x 2,067.66 um, 1.30; slice 1,115.04 x 892.08 um | R08, R10 |
 | channels between stacked slices | at most 40 um | 20 um | R08 |
 | slice cells | about 15,000 (first estimate) | 15,136 synthesized, 20,476 placed | R10 |
 | top's own cells | 17,000 (first estimate), 39,000 (corrected plan) | 38,974 synthesized, 44,563 routed | R08 |
-| line and branch coverage | 90% | 100% and 100% (slice, R10), 100% and 99.4% (top, R08) | R08, R10 |
+| line and branch coverage | 90% | 100% and 100% (slice), 100% and 99.4% (top) | R10, R12 |
 
 The hand-off views of both levels, as signed off and after the late change,
 are written by `make handoff` (GDS, LEF, Liberty at the slow, typical and
 fast corners, netlist, SPEF and the SDC of each mode) from the databases of
-the last `make signoff`; for R08 they were built from its databases with the
-same commands. `runs/signoff.csv` holds the figures of the four sign-off
-runs of R10.
+the last `make signoff`; for release 1.0 they were built from R12's
+databases. `runs/signoff.csv` holds the figures of the slice's sign-offs of
+R10 and the top's of R12.
 
 ## Layout
 
@@ -105,8 +105,10 @@ with its constraint, placement, supply and floorplan checks, and `signoff run
 `make -j2 signoff` rebuilds every level from the sources to GDS and signs each
 off: the slice and its repair stage on the routed layout
 (`flow/common/repair_routed.sh`, two rounds), its views, the top and its repair
-stage (three rounds), then the late change on the slice (`flow/rpe_slice/eco.sh`),
-its views and the top closed again with them. `signoff run` judges
+stage (three rounds, the last of which pads slice inputs to their minimum
+budget, `flow/pacaya_rpe/budget_pad.tcl`), then the late change on the slice
+(`flow/rpe_slice/eco.sh`), its views and the top closed again with them in
+one more such round. `signoff run` judges
 `rpe_slice`, `pacaya_rpe`, `rpe_slice_eco` and `pacaya_rpe_eco`, and `make
 own-checks` runs every line of `scripts/own_checks.txt`: the four-state reset
 check, the scan flush of every chain, flat timing across both levels, the DC

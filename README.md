@@ -17,28 +17,35 @@ The design is specified in `doc/specification.rst`, its ports and registers in
 
 ## Status
 
-Run R10 (`runs/index.rst`) rebuilds every level from a fresh clone of commit
-f0a51d0 with one `make -j2 signoff THREADS=8` and an empty build folder,
-without a stop or a hand step. Its four sign-offs end in SIGNOFF PASS: the
-slice before and after the late change of the specification (an ECO on the
-signed-off slice), each also under `signoff run --release`, and the top
-before and after it was closed again with the changed slice. The session
-that ran it ended while the top's two sign-offs were in DRC; both were run
-again in the same build folder, with the same commands, and passed.
+Release 1.0 is to be the design of run R12 (`runs/index.rst`), made by the
+flow at commit d9a55f0; the commits after it add records only. R10 rebuilt every
+level from a fresh clone of commit f0a51d0 with one `make -j2 signoff
+THREADS=8` and an empty build folder, and its four sign-offs passed, but
+flat timing across both levels found three slice input budgets missed by at
+most 0.025 ns. The top's last repair round now pads slice inputs to their
+minimum budget (`flow/pacaya_rpe/budget_pad.tcl`), and R12 restarted R10's
+build folder at that round: the slice, its late change and the top's first
+two repair rounds are R10's, and the top's last round, its round after the
+late change, both top sign-offs, every own check and `make handoff` are
+R12's. A full `make signoff` from a clean checkout at commit d9a55f0 has not
+been run.
 
 | configuration | `make signoff` (`--record`) | `--release` | run |
 |---|---|---|---|
 | `rpe_slice` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | R10 |
 | `rpe_slice_eco` (after the late change) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | R10 |
-| `pacaya_rpe` | SIGNOFF PASS, 30 passed | not run | R10 |
-| `pacaya_rpe_eco` (closed again after the late change) | SIGNOFF PASS, 31 passed | not run | R10 |
+| `pacaya_rpe` | SIGNOFF PASS, 30 passed | running at this record | R12 |
+| `pacaya_rpe_eco` (closed again after the late change) | SIGNOFF PASS, 31 passed | running at this record | R12 |
 
-The design is **not signed off**, and release 1.0 is not made. Every own
-check of R10 passes but flat timing across both levels, which meets setup
-and hold but finds three slice input budgets missed by at most 0.024 ns,
-before and after the late change. Every open item, with its figure and run,
-is a row of `signoff/pending`. RTL freeze is at commit d05d71f, and the late
-change is the patch in `eco/`.
+Release 1.0 waits only for the tops' `--release` runs, which were running
+at this record; the four `signoff run` verdicts above pass. Every own check of R12 passes (`make own-checks`' lines, run one by
+one in its build folder): flat timing across both levels with every slice
+budget holding in the four placements, before and after the late change,
+the scan flush of every chain, the four-state reset check, the DC current
+density, the floorplan checks and the strict antenna check. The one row of
+`signoff/pending` is a locked limit that is looser than the specification
+(planned cell counts), with its figures. RTL freeze is at commit d05d71f,
+and the late change is the patch in `eco/`.
 
 | target | specification | measured | run |
 |---|---|---|---|

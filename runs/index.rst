@@ -138,7 +138,7 @@ router's count. The record of each run follows the table.
      - 45,457 cells
    * - `R11 and R12 slice input budgets`_
      - pacaya_rpe
-     - R12: last repair round again, with slice inputs padded; full sign-off: SIGNOFF PASS
+     - R12: last repair round again, with slice inputs padded; full sign-off: SIGNOFF PASS; release: SIGNOFF PASS
      - +0.115
      - 0
      - +0.045
@@ -147,7 +147,7 @@ router's count. The record of each run follows the table.
      - 45,601 cells, 824,237 um2 of cells
    * - `R11 and R12 slice input budgets`_
      - pacaya_rpe, late change
-     - R12: one resize-only round with padding, full sign-off: SIGNOFF PASS
+     - R12: one resize-only round with padding, full sign-off: SIGNOFF PASS; release: SIGNOFF PASS
      - +0.115
      - 0
      - +0.045
@@ -996,6 +996,14 @@ current density (0.514 of the LEF limit in the top, 0.429 and 0.426 in the
 slice) and the strict antenna check (18 items in the top's GDS, worst ratio
 201.3, none over 220, before and after the late change; none in the slice)
 passed. The slice's lines ran on R10's slice databases, which R12 keeps.
+
+``signoff run --release`` (4 jobs, output folders of their own) then
+passed both tops: ``pacaya_rpe`` with 31 passed in 39 minutes and
+``pacaya_rpe_eco`` with 32 (``pacaya_rpe_release.txt``,
+``pacaya_rpe_eco_release.txt``), comparing every figure with
+``runs/signoff.csv``. With the slice's release runs of R10, on the databases
+that R12 keeps, all four configurations pass ``--release``; release 1.0 is
+R12's design.
 
 ``make handoff`` wrote the views of both levels as signed off and after the
 late change from R12's databases in 5 min 19 s (``build/handoff``, 348 MB).

@@ -17,8 +17,8 @@ The design is specified in `doc/specification.rst`, its ports and registers in
 
 ## Status
 
-Release 1.0 is to be the design of run R12 (`runs/index.rst`), made by the
-flow at commit d9a55f0; the commits after it add records only. R10 rebuilt every
+Release 1.0 is the design of run R12 (`runs/index.rst`), made by the flow at
+commit d9a55f0; the commits after it add records only. R10 rebuilt every
 level from a fresh clone of commit f0a51d0 with one `make -j2 signoff
 THREADS=8` and an empty build folder, and its four sign-offs passed, but
 flat timing across both levels found three slice input budgets missed by at
@@ -34,11 +34,13 @@ been run.
 |---|---|---|---|
 | `rpe_slice` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | R10 |
 | `rpe_slice_eco` (after the late change) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | R10 |
-| `pacaya_rpe` | SIGNOFF PASS, 30 passed | running at this record | R12 |
-| `pacaya_rpe_eco` (closed again after the late change) | SIGNOFF PASS, 31 passed | running at this record | R12 |
+| `pacaya_rpe` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | R12 |
+| `pacaya_rpe_eco` (closed again after the late change) | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 32 passed | R12 |
 
-Release 1.0 waits only for the tops' `--release` runs, which were running
-at this record; the four `signoff run` verdicts above pass. Every own check of R12 passes (`make own-checks`' lines, run one by
+The design is signed off at both levels, before and after the late change:
+all four configurations pass `signoff run` and `signoff run --release`.
+The slice's `--release` runs are R10's, on the same databases that R12
+keeps. Every own check of R12 passes (`make own-checks`' lines, run one by
 one in its build folder): flat timing across both levels with every slice
 budget holding in the four placements, before and after the late change,
 the scan flush of every chain, the four-state reset check, the DC current

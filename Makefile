@@ -86,7 +86,7 @@ top-eco-views:
 	VIEWS_VARIANT=eco flow/common/views.sh pacaya_rpe $(TOP_WORK) $(ECO_VIEWS)
 
 # every level from its sources to GDS, the sign-off of each, the late change and the own checks
-# with make -j2 the sign-off of each level runs beside the flow of the next
+# with make -j3 the top starts once the slice's views exist, beside the slice's sign-off and late change
 signoff: slice-signoff top-signoff slice-eco-signoff top-eco-signoff
 	$(MAKE) own-checks
 

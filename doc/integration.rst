@@ -171,7 +171,7 @@ must arrive between the minimum and the maximum, and an output leaves the top
 at most the maximum of the next cycle and asks no hold beyond the minimum.
 The margins are those of flat timing of both levels in the four placements
 (``scripts/timing/flat_sta.py``, functional mode, the worse of the slow and
-fast corners, runs R12), each the least over the group's ports, as
+fast corners, runs R12, the same in R13), each the least over the group's ports, as
 ``scripts/reports/budget_margins.py`` prints them from that run's tables.
 Every budget holds. The top's last repair round pads each slice input that
 would reach its slice less than 0.1 ns after the slice's mean register clock
@@ -306,7 +306,7 @@ the same and the top was closed again with the new timing views only. The
 RTL change is one line in ``rpe_slice.sv``, kept in ``eco/rtl.patch``, and
 the layout is equivalent to the patched RTL.
 
-.. list-table:: Instances changed by the late change (runs R08, the same in R10)
+.. list-table:: Instances changed by the late change (runs R08, the same in R10 and R13)
    :header-rows: 1
 
    * - class
@@ -329,9 +329,9 @@ new views and GDS. That round also pads slice inputs to their minimum budget
 against the new views: it gave seven inputs a delay cell and resized one
 cell, and rerouted 16 nets. Its setup slack stayed at +0.115 ns and hold at
 +0.045 ns, and its power on the workload went from 324.0 mW to 325.6 mW
-(runs R12).
+(runs R12, the same in R13).
 
-.. list-table:: The slice before and after the late change (runs R08, the same in R10; slow corner for setup, fast for hold)
+.. list-table:: The slice before and after the late change (runs R08, the same in R10 and R13; slow corner for setup, fast for hold)
    :header-rows: 1
 
    * - figure
@@ -374,7 +374,7 @@ signals should be routed over it.
 The straps are 50 um apart, VSS at y = 21.34 + 50k um and VDD at
 y = 46.34 + 50k um, and their ends lie at x = 13.08 um on the west edge and
 x = 2,674.92 um on the east edge. Fed there, the static drop on the workload
-(runs R12) is 0.64% in the top and 0.21% in each slice (R10), 0.85% together
+(runs R12 and R13) is 0.64% in the top and 0.21% in each slice (R10 and R13), 0.85% together
 against 3%, and the worst DC current of any grid segment is 0.514 of the
 LEF limit in the top and 0.429 in the slice (0.426 after the late change).
 The block draws 324.0 mW on the workload at the typical corner (325.6 mW

@@ -645,11 +645,11 @@ edge at the slow corner against 3.41 to 3.72 ns at the slices' registers
 registers, so the slice keeps 7.5 - 0.225 - 6.0 = 1.275 ns to its pin. The
 top's 6.0 ns cover the join, a four-input NAND of the valids, the AND with
 ``res_ready``, the drivers of the pop and the wire to the gate, the gate's
-setup time of 0.359 ns and the gate clock's lead. Flat timing of R12
+setup time of 0.359 ns and the gate clock's lead. Flat timing of R12, the same in R13
 (``scripts/timing/flat_sta.py``, which reports this path in each placement)
 gives these slacks at the gate's enable:
 
-.. list-table:: ``res_valid`` to the gather clock gate (ns, R12)
+.. list-table:: ``res_valid`` to the gather clock gate (ns, R12 and R13)
    :header-rows: 1
 
    * - placement

@@ -17,65 +17,59 @@ The design is specified in `doc/specification.rst`, its ports and registers in
 
 ## Status
 
-Release 1.0 is the design of run R12 (`runs/index.rst`), made by the flow at
-commit d9a55f0; the commits after it add records only. R10 rebuilt every
-level from a fresh clone of commit f0a51d0 with one `make -j2 signoff
-THREADS=8` and an empty build folder, and its four sign-offs passed, but
-flat timing across both levels found three slice input budgets missed by at
-most 0.025 ns. The top's last repair round now pads slice inputs to their
-minimum budget (`flow/pacaya_rpe/budget_pad.tcl`), and R12 restarted R10's
-build folder at that round: the slice, its late change and the top's first
-two repair rounds are R10's, and the top's last round, its round after the
-late change, both top sign-offs, every own check and `make handoff` are
-R12's. A full `make signoff` from a clean checkout at commit d9a55f0 has not
-been run.
+Release 1.0 is the design made by the flow at commit d9a55f0; the commits
+after it add records only. R13 (`runs/index.rst`) built it with one `make
+-j3 signoff THREADS=8` on a fresh clone of commit 1ee8a3d with an empty build
+folder, and every level, from the sources to GDS, came out figure for figure
+as in R10 (the slice) and R12 (the top). Every figure below names its run.
 
 | configuration | `make signoff` (`--record`) | `--release` | run |
 |---|---|---|---|
-| `rpe_slice` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | R10 |
-| `rpe_slice_eco` (after the late change) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | R10 |
-| `pacaya_rpe` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | R12 |
-| `pacaya_rpe_eco` (closed again after the late change) | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 32 passed | R12 |
+| `rpe_slice` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | R13 |
+| `rpe_slice_eco` (after the late change) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | R13 |
+| `pacaya_rpe` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | R13 |
+| `pacaya_rpe_eco` (closed again after the late change) | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 32 passed | R13 |
 
 The design is signed off at both levels, before and after the late change:
-all four configurations pass `signoff run` and `signoff run --release`.
-The slice's `--release` runs are R10's, on the same databases that R12
-keeps. Every own check of R12 passes (`make own-checks`' lines, run one by
-one in its build folder): flat timing across both levels with every slice
-budget holding in the four placements, before and after the late change,
-the scan flush of every chain, the four-state reset check, the DC current
-density, the floorplan checks and the strict antenna check. The one row of
-`signoff/pending` is a locked limit that is looser than the specification
-(planned cell counts), with its figures. RTL freeze is at commit d05d71f,
-and the late change is the patch in `eco/`.
+all four configurations pass `signoff run` and `signoff run --release` in
+R13. Every own check of R13 passes (the lines of `scripts/own_checks.txt`,
+each run by hand in its build folder as soon as its inputs existed; the
+`own-checks` target that ends `make signoff` runs them again, and had passed
+19 of its 22 lines, none failed, when this record was written): flat timing across both levels with
+every slice budget holding in the four placements, before and after the late
+change, the scan flush of every chain, the four-state reset check, the DC
+current density, the floorplan checks and the strict antenna check. The one
+row of `signoff/pending` is a locked limit that is looser than the
+specification (planned cell counts), with its figures. RTL freeze is at
+commit d05d71f, and the late change is the patch in `eco/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cycles per sustained 8+2 unit | at most 600 | 590 | R04, R10 |
-| drain latency, uncontended | at most 12 cycles | 11 | R04, R10 |
+| cycles per sustained 8+2 unit | at most 600 | 590 | R04, R13 |
+| drain latency, uncontended | at most 12 cycles | 11 | R04, R13 |
 | throughput at OUT_DEPTH 4, 8, 12 | unchanged | 590, 590, 590 | R04 |
-| slice utilization at floorplan | 56% | 56.0% | R10 |
-| slice setup / hold slack, all corners and modes | 0 or more | +0.119 / +0.080 ns, after the late change +0.097 / +0.080 ns | R10 |
-| top setup / hold slack, all corners and modes | 0 or more | +0.115 / +0.045 ns, after the late change +0.115 / +0.045 ns | R12 |
-| flat setup / hold slack across both levels | 0 or more | +0.115 / +0.045 ns; after the late change +0.097 / +0.045 ns | R12 |
-| slice port budgets in all four placements | hold | all hold, least margin +0.015 ns (u_slice2 res_data[8], minimum), +0.016 ns after the late change; in R10 three inputs missed by up to 0.025 ns | R12, R10 |
-| slice IR drop | 1.5% | 0.21% | R10 |
-| top IR drop | 1.5% | 0.64% (0.85% with the slice) | R12 |
-| slice DRC, LVS | clean | clean, before and after the late change | R10 |
-| top DRC, LVS, antennas | clean | clean, before and after the late change | R12 |
-| late change: instances added, removed, resized or moved | at most 2% of 13,935 (278) | 167 (166 added, 1 resized) | R10 |
-| die outline, ratio about 1.3 | fixed at RTL freeze | 2,688.00 x 2,067.66 um, 1.30; slice 1,115.04 x 892.08 um | R08, R10 |
+| slice utilization at floorplan | 56% | 56.0% | R13 |
+| slice setup / hold slack, all corners and modes | 0 or more | +0.119 / +0.080 ns, after the late change +0.097 / +0.080 ns | R13 |
+| top setup / hold slack, all corners and modes | 0 or more | +0.115 / +0.045 ns, after the late change +0.115 / +0.045 ns | R13 |
+| flat setup / hold slack across both levels | 0 or more | +0.115 / +0.045 ns; after the late change +0.097 / +0.045 ns | R13 |
+| slice port budgets in all four placements | hold | all hold, least margin +0.015 ns (u_slice2 res_data[8], minimum), +0.016 ns after the late change; in R10, before the top padded slice inputs, three inputs missed by up to 0.025 ns | R13, R10 |
+| slice IR drop | 1.5% | 0.21% | R13 |
+| top IR drop | 1.5% | 0.64% (0.85% with the slice) | R13 |
+| slice DRC, LVS | clean | clean, before and after the late change | R13 |
+| top DRC, LVS, antennas | clean | clean, before and after the late change | R13 |
+| late change: instances added, removed, resized or moved | at most 2% of 13,935 (278) | 167 (166 added, 1 resized) | R13 |
+| die outline, ratio about 1.3 | fixed at RTL freeze | 2,688.00 x 2,067.66 um, 1.30; slice 1,115.04 x 892.08 um | R08, R13 |
 | channels between stacked slices | at most 40 um | 20 um | R08 |
-| slice cells | about 15,000 (first estimate) | 15,136 synthesized, 20,476 placed | R10 |
+| slice cells | about 15,000 (first estimate) | 15,136 synthesized, 20,476 placed | R13 |
 | top's own cells | 17,000 (first estimate), 39,000 (corrected plan) | 38,974 synthesized, 44,563 routed | R08 |
-| line and branch coverage | 90% | 100% and 100% (slice), 100% and 99.4% (top) | R10, R12 |
+| line and branch coverage | 90% | 100% and 100% (slice), 100% and 99.4% (top) | R13 |
 
 The hand-off views of both levels, as signed off and after the late change,
 are written by `make handoff` (GDS, LEF, Liberty at the slow, typical and
 fast corners, netlist, SPEF and the SDC of each mode) from the databases of
-the last `make signoff`; for release 1.0 they were built from R12's
-databases. `runs/signoff.csv` holds the figures of the slice's sign-offs of
-R10 and the top's of R12.
+the last `make signoff`; for release 1.0 they were built from R13's
+databases. `runs/signoff.csv` holds the figures of R13's four sign-offs
+(`--record`).
 
 ## Layout
 
@@ -111,8 +105,9 @@ on the patched slice of the late change, the slice flow through global placement
 with its constraint, placement, supply and floorplan checks, and `signoff run
 --early` at both levels.
 
-`make -j2 signoff` rebuilds every level from the sources to GDS and signs each
-off: the slice and its repair stage on the routed layout
+`make -j3 signoff` rebuilds every level from the sources to GDS and signs each
+off (with `-j3` the top starts beside the slice's sign-off and late change; R13
+took 4 h 51 min from the clone to the last sign-off at 8 threads): the slice and its repair stage on the routed layout
 (`flow/common/repair_routed.sh`, two rounds), its views, the top and its repair
 stage (three rounds, the last of which pads slice inputs to their minimum
 budget, `flow/pacaya_rpe/budget_pad.tcl`), then the late change on the slice

@@ -11,6 +11,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# data transition limit, a sixth of the period, well inside the kit's Liberty limit of 2.507 ns, so
+# that slow edges keep a margin for crosstalk
+set_max_transition 1.25 [current_design]
+
 # functional mode
 # scan shift is off, so every flop takes its functional input and every clock gate follows its enable
 set_case_analysis 0 [get_ports scan_en]

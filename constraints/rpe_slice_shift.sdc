@@ -11,6 +11,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# the functional mode's data transition limit holds for the same edges in shift
+set_max_transition 1.25 [current_design]
+
 # shift mode
 # scan_en selects the chain input of every flop and opens every clock gate
 set_case_analysis 1 [get_ports scan_en]

@@ -284,6 +284,23 @@ the unit cannot clear the poison before the remaining guards and the status
 word have been written. Each accepted descriptor reserves an entry of the
 status queue, so strip and drain completions do not wait for room.
 
+The pending-drain entries of the context table and the two drain contexts of
+the egress realigner have no reset, because an entry is always written before
+it is read. Only drain operations (codes 4 to 6) are written into them, so bit
+3 of a stored operation keeps its power-up value until the entry's first drain
+and is 0 from then on. Synthesis keeps these six flops, since their data input
+is 0 only in the cycles in which they load. The sign-off check of the final
+netlist against the RTL sees that the six bits never leave 0 after reset, but
+it cannot take that as a proof for a flop that no reset sets. In R13 they are
+therefore the only compare points of the top, 6 of 19,660, that rest on its
+random runs (64 runs of 20,000 cycles, with no difference), before and after
+the late change: ``u_ctx.g_entry[0].op[3]`` to ``u_ctx.g_entry[3].op[3]``,
+``u_egress.entry_op[0][3]`` and ``u_egress.entry_op[1][3]``. In the netlist
+each of them loads the same signal under the same enable as in the RTL. The
+status word's copy of the bit (``dsts_data[8]``) is also always 0, but the
+engine reset clears it, and it is proved. Every point of the slice's check,
+and of the check against the synthesized netlist, is proved.
+
 Throughput
 ----------
 
@@ -756,6 +773,19 @@ other ports keep these budgets. Flat timing across both levels with extracted
 parasitics (``scripts/timing/flat_sta.py``) checks the actual paths against
 these budgets in all four placements.
 
+Constraints
+-----------
+
+Both levels limit the transition time of every data pin to 1.25 ns in both
+modes (``set_max_transition`` in each SDC). That is a sixth of the ``clk``
+period. The kit's Liberty allows 2.507 ns, but its delay and constraint tables
+step from 1.263 ns straight to 2.507 ns, so a slower edge is timed by
+interpolation over the widest step of the table, and its delay moves most with
+any coupled noise. No crosstalk analysis runs, so the limit keeps every edge
+inside the tables' dense part. The repair stages aim 20% inside the transition
+limit and 10% inside each pin's capacitance limit, so that the extracted
+layout keeps a margin on both.
+
 Power grid and IR drop
 ----------------------
 
@@ -784,6 +814,90 @@ add, so each level has half. The top's analysis feeds the grid where the
 chip's mesh meets it, at the ends of the horizontal TopMetal2 straps on the
 west and east edges, not over each strap. The DC current of each grid
 segment is held to the DCCURRENTDENSITY limits of the technology LEF.
+
+Spare cells
+-----------
+
+Both levels carry islands of spare cells, so that a fix found after the base
+layers are made can be built by a change of the metal layers alone. An island
+is sized for a third of a typical late fix: a 16-bit compare, an 8-bit counter
+and one state bit, about 9 flops, 24 XOR or XNOR gates and 20 other gates,
+built from the three islands nearest to the registers it touches.
+
+.. list-table:: One island
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_sdfrbpq_1``
+     - 3
+     - scan flop with reset, for counters and state
+   * - ``sg13g2_xnor2_1``, ``sg13g2_xor2_1``
+     - 4 each
+     - compares, GF(2^8) and parity terms, counter sums
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - reduction and carry terms
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - enables and set or clear terms
+   * - ``sg13g2_mux2_1``
+     - 1
+     - select
+   * - ``sg13g2_inv_1``
+     - 2
+     - polarity
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_8``
+     - 1 each
+     - a small and a strong driver
+   * - ``sg13g2_tielo``
+     - 6
+     - tie-offs, at most eight inputs each (the Liberty fanout limit)
+
+An island is 22 logic cells and 6 tie cells. Every spare input is tied low
+through the island's own tie cells and every output is left unloaded, so
+using a spare cuts a tie connection and adds wires, and no base layer changes.
+
+.. list-table:: Islands per level
+   :header-rows: 1
+   :widths: 16 10 10 64
+
+   * - level
+     - islands
+     - cells
+     - placed in
+   * - ``rpe_slice``
+     - 15
+     - 420
+     - eight in the logic column (two columns of four), two in each band
+       between the SRAM pairs and three in the strip above the column
+   * - ``pacaya_rpe``
+     - 29
+     - 812
+     - thirteen along the south band, beside the AHB registers, the status
+       path and the egress, and two columns of eight up the spine
+
+The islands are spread evenly over each level's standard-cell area. None is
+under the SRAM column, in the partial blockage beside the column's middle or
+among the free sites around ``drain_err`` that the late change takes. The
+islands nearest to ``drain_err`` have their centres 150 and 160 um from it.
+The island centres are listed in each level's flow settings
+(``SPARE_ISLANDS``). Detailed placement spreads an island over up to 40 um
+around its centre, and the island then keeps its sites (status ``FIRM``).
+
+The islands are inserted after global placement, before the clock tree, and
+legalized with the rest at detailed placement. Logic spares and their ties
+are ``dont_touch`` from insertion, so no repair round removes or resizes them.
+A spare flop's clock pin is a leaf of the level's register tree. It is
+connected to the clock port of its nearest register's domain before the tree
+is built, so using it needs no new clock branch. The spare flops are kept free
+of ``dont_touch``, because the tree builder connects their clock pins and the
+hold repair buffers the reset net. Their reset pins share the reset net of that register,
+and its data, scan data and scan enable pins are tied low. The spare flops are
+on no scan chain, so scan does not test them. A flop that an ECO puts to use
+stays off the chains, and its faults are not covered.
 
 RTL freeze
 ----------

@@ -1,4 +1,5 @@
 # shared tie cells
+# spare islands keep their own ties.
 # the floorplan step gives every tied pin a tie cell of its own, mostly the reset pins of flops that
 # have no reset. after global placement the loads of each tie kind are gathered in squares of 12 um,
 # and one cell serves up to eight of them, which is the library's fanout limit. ties on ports stay
@@ -14,7 +15,7 @@ foreach {master port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   set unloaded 0
   set before 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master} {
+    if {[[$inst getMaster] getName] ne $master || [string match spare_* [$inst getName]]} {
       continue
     }
     incr before
@@ -85,7 +86,7 @@ foreach {master port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   # ties left without a load
   set removed 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $master} {
+    if {[[$inst getMaster] getName] ne $master || [string match spare_* [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm $port] getNet]

@@ -71,6 +71,16 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.6
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(COMMON_FLOW_DIR)/ties.tcl
+# spare islands (specification, Spare cells): thirteen along the south band, beside the AHB
+# registers, the status path and the egress, and two columns of eight up the spine
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/spares.tcl
+export SPARE_HALO = $(firstword $(MACRO_PLACE_HALO))
+export SPARE_ISLANDS = 113 132 318 132 523 132 728 132 933 132 1138 132 1344 132 1549 132 \
+  1754 132 1959 132 2164 132 2369 132 2574 132 \
+  1235 365 1453 365 1235 590 1453 590 1235 816 1453 816 1235 1041 1453 1041 \
+  1235 1267 1453 1267 1235 1492 1453 1492 1235 1718 1453 1718 1235 1943 1453 1943
+export CAP_MARGIN = 10
+export SLEW_MARGIN = 20
 TOP_CLK_CHAINS := $(shell sed -n 's/.*TOP_CLK_CHAINS = \([0-9]*\);/\1/p' $(PROJECT_DIR)/rtl/rpe_pkg.sv)
 TOP_HCLK_CHAINS := $(shell sed -n 's/.*TOP_HCLK_CHAINS = \([0-9]*\);/\1/p' $(PROJECT_DIR)/rtl/rpe_pkg.sv)
 export SCAN_CHAINS = clk $(TOP_CLK_CHAINS) hclk $(TOP_HCLK_CHAINS)

@@ -59,6 +59,14 @@ export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(COMMON_FLOW_DIR)/ties.tcl
+# spare islands (specification, Spare cells): eight in the logic column, two in each band and three
+# in the strip above the column. the sites around drain_err and the partial blockage stay free for
+# the late change
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/spares.tcl
+export SPARE_HALO = $(firstword $(MACRO_PLACE_HALO))
+export SPARE_ISLANDS = 815 115 1013 115 815 335 1013 335 815 555 1013 555 815 730 1013 790 \
+  175 191 530 191 175 577 530 577 120 831 330 831 640 831
+export CAP_MARGIN = 10
 export SCAN_MAX_LENGTH = 600
 export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal4

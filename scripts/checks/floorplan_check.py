@@ -258,9 +258,11 @@ def check_macros_legal(block):
     report(not problems, "macros", f"{len(placed)} fixed inside the die" if not problems else ", ".join(problems[:4]))
 
 
-def scan_flops(block):
+# spare flops stay off the chains until an ECO uses them
+def scan_flops(block, spares=False):
     return {inst.getName(): inst for inst in block.getInsts()
-            if inst.findITerm("SCD") is not None and inst.findITerm("SCE") is not None}
+            if inst.findITerm("SCD") is not None and inst.findITerm("SCE") is not None
+            and inst.getName().startswith("spare_") == spares}
 
 
 def next_in_chain(net, depth=0):
@@ -318,6 +320,7 @@ def check_chains(block, design, config):
     longest = max((length for _, _, length in chains), default=0)
     missing = len(flops) - len(seen)
     detail = f"{len(chains)} chains of {expected}, longest {longest} of at most {limit}, {len(seen)} of {len(flops)} scan flops"
+    detail += f", {len(scan_flops(block, spares=True))} spare flops off the chains"
     if broken:
         detail += "; " + ", ".join(broken[:3])
     report(len(chains) == expected and longest <= limit and missing == 0 and not broken, "chains", detail)

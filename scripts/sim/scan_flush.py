@@ -250,12 +250,19 @@ def check(arguments):
         results[index] = (len(flops), parity, clocks, problems)
         on_chain.update(flops)
         failures += [f"chain {number} {problem}" for problem in problems]
-    scan_flops = [number for number, (_, _, info, _) in enumerate(design.instances) if info and info.kind == "scan_flop"]
+    # spare flops stay off the chains until an ECO uses them
+    spare = re.compile(r"(^|[./])spare_\d+_")
+    scan_flops, spare_flops = [], []
+    for number, (name, _, info, _) in enumerate(design.instances):
+        if info and info.kind == "scan_flop":
+            (spare_flops if spare.search(name) else scan_flops).append(number)
     other_flops = [number for number, (_, _, info, _) in enumerate(design.instances) if info and info.kind == "flop"]
     if off := [design.instances[number][0] for number in scan_flops if number not in on_chain]:
         failures.append(f"{len(off)} scan flops are on no chain, such as {', '.join(off[:3])}")
+    if on := [design.instances[number][0] for number in spare_flops if number in on_chain]:
+        failures.append(f"{len(on)} spare flops are on a chain, such as {', '.join(on[:3])}")
     print(f"scan_flush: {top}, {chains} chains, {len(on_chain)} of {len(scan_flops)} scan flops on them, "
-          f"{len(other_flops)} flops without scan")
+          f"{len(other_flops)} flops without scan, {len(spare_flops)} spare flops off the chains")
 
     # flush every chain at once
     clock_ports = sorted({clock[0] for _, _, clocks, _ in results.values() for clock in clocks})

@@ -96,6 +96,254 @@ meet:
 The clock uncertainties are given in the Pacaya-RPE specification, section
 Clocks.
 
+Clock tree
+----------
+
+``clk`` enters at the south edge and drives two trees of ``sg13g2_buf_16``,
+built with clusters of eight sinks and a buffer at least every 100 um. The
+first reaches the four slice clock pins and the top's 33 clock gates. The
+tree builder counts each slice pin as a sink with the insertion delay of the
+slice's slow Liberty view (``max_clock_tree_path``, 1.764 ns in R13, which
+is the slice's latest register), and ``flow/pacaya_rpe/slice_clocks.tcl``
+then puts a short chain of buffers in front of each slice pin that arrives
+early. The second tree clocks the top's 4,835 ungated registers. Its root,
+``clkbuf_regs_0_clk``, is placed behind fifteen ``sg13g2_buf_16`` in series
+(``delaybuf_93_clk`` to ``delaybuf_107_clk``), which the tree builder adds so
+that the top's registers see the clock as late as the slices' registers. The
+chain climbs the spine from the pin at y = 60 um to y = 866 um and delays the
+root by 1.61 ns at the slow corner (0.71 ns at the fast corner), so that the
+root sees the clock 1.77 ns after the pin. The root and the tree below it put
+16 or 17 cells ahead of an ungated register, which is 31 or 32 cells from the
+pin. The gated branches hang
+off the first tree, where 93 more ``sg13g2_buf_16`` in chains of 1 to 20
+cells balance the clock gates and the slice pins against each other.
+
+Inside the slice, ``flow/rpe_slice/cts_pre.tcl`` takes the SRAM clock pins
+out of the tree builder's care, and ``flow/rpe_slice/cts_post.tcl`` gives them
+a branch of their own from the port, an ``sg13g2_buf_16`` and one
+``sg13g2_buf_8`` for each band of SRAMs. The SRAMs are therefore clocked
+about 1 ns ahead of the slice's registers at the slow corner, because the
+read path from the SRAMs binds and their inputs need a long hold. The registers and the twelve staging clock
+gates are 10 to 12 cells from the port, and the slice has no balancing chain.
+
+``hclk`` has a tree of its own in the top, with two ``sg13g2_buf_16`` ahead of
+its register root, and reaches no slice.
+
+The figures below come from ``scripts/reports/clock_tree.py``, which times
+both levels flat, with their sign-off netlists and parasitics, in the
+functional mode (run R13, as signed off). A latency is counted from the clock
+pin to a register's clock pin, midway between its early and late arrival as
+the sign-off counts it. The top's mean at the slow corner is the 3.77 ns of
+its own sign-off, while that sign-off's skew of 0.876 ns and the slice's
+1.77 ns and 0.529 ns each count one level's registers only.
+
+.. list-table:: Insertion delay from the clock pin, ns, minimum / mean / maximum (R13)
+   :header-rows: 1
+   :widths: 22 12 22 22 22
+
+   * - registers
+     - count
+     - slow corner
+     - fast corner
+     - SRAM clock pins, mean (slow / fast)
+   * - ``clk``, the top's own
+     - 6,162
+     - 3.203 / 3.765 / 4.053
+     - 1.413 / 1.654 / 1.878
+     - none in the top
+   * - ``clk``, ``u_slice0``
+     - 2,775
+     - 3.454 / 3.691 / 3.983
+     - 1.535 / 1.639 / 1.823
+     - 2.707 / 1.201
+   * - ``clk``, ``u_slice1``
+     - 2,775
+     - 3.172 / 3.409 / 3.701
+     - 1.474 / 1.578 / 1.762
+     - 2.425 / 1.139
+   * - ``clk``, ``u_slice2``
+     - 2,775
+     - 3.463 / 3.700 / 3.991
+     - 1.554 / 1.658 / 1.842
+     - 2.717 / 1.220
+   * - ``clk``, ``u_slice3``
+     - 2,775
+     - 3.320 / 3.556 / 3.848
+     - 1.518 / 1.622 / 1.806
+     - 2.573 / 1.184
+   * - ``clk``, both levels together
+     - 17,262
+     - 3.172 / 3.652 / 4.053
+     - 1.413 / 1.635 / 1.878
+     -
+   * - ``hclk``, the top's own
+     - 103
+     - 0.764 / 0.771 / 0.780
+     - 0.329 / 0.336 / 0.345
+     - none
+   * - ``hclk``, the slices
+     - none
+     - no slice register is clocked by ``hclk``
+     -
+     -
+
+A hierarchical pin has no timing point of its own in a flat analysis, so the
+arrival at a slice's ``clk`` pin is given at the slice's first cells, at most
+0.02 ns apart. The slice's own sign-off counts 1.77 ns from its pin, which
+its SDC drives with an ``sg13g2_buf_4``. In place an ``sg13g2_buf_16`` drives
+the pin, and the slice's registers follow it by 1.46 ns on average at the slow
+corner (0.67 ns at the fast corner).
+
+.. list-table:: Clock arrival at the slice clock pins (R13)
+   :header-rows: 1
+
+   * - placement
+     - cells from the top's pin
+     - slow corner (ns)
+     - fast corner (ns)
+   * - ``u_slice0``
+     - 16
+     - 2.230
+     - 0.972
+   * - ``u_slice1``
+     - 10
+     - 1.948
+     - 0.911
+   * - ``u_slice2``
+     - 16
+     - 2.218
+     - 0.980
+   * - ``u_slice3``
+     - 14
+     - 2.094
+     - 0.955
+
+The skew across the slice boundary is taken on the worst path to each capture
+register of a group, searched once for setup and once for hold, as the
+capture register's latency less the launch register's. A positive skew
+(capture later) gives setup margin and takes hold margin. There are 510
+register pairs from the top into each slice and 78 from each slice into the
+top. No ``hclk`` path crosses a slice boundary.
+
+.. list-table:: Clock skew across the slice boundary, ns, range and worst (R13)
+   :header-rows: 1
+
+   * - placement
+     - direction
+     - slow corner
+     - fast corner
+   * - ``u_slice0``
+     - top to slice
+     - -0.337 to +0.352, worst +0.352
+     - -0.129 to +0.176, worst +0.176
+   * - ``u_slice0``
+     - slice to top
+     - -0.366 to +0.311, worst -0.366
+     - -0.174 to +0.265, worst +0.265
+   * - ``u_slice1``
+     - top to slice
+     - -0.619 to +0.092, worst -0.619
+     - -0.190 to +0.121, worst -0.190
+   * - ``u_slice1``
+     - slice to top
+     - -0.116 to +0.517, worst +0.517
+     - -0.131 to +0.153, worst +0.153
+   * - ``u_slice2``
+     - top to slice
+     - -0.328 to +0.368, worst +0.368
+     - -0.110 to +0.199, worst +0.199
+   * - ``u_slice2``
+     - slice to top
+     - -0.399 to +0.423, worst +0.423
+     - -0.201 to +0.306, worst +0.306
+   * - ``u_slice3``
+     - top to slice
+     - -0.471 to +0.248, worst -0.471
+     - -0.145 to +0.167, worst +0.167
+   * - ``u_slice3``
+     - slice to top
+     - -0.254 to +0.370, worst +0.370
+     - -0.170 to +0.109, worst -0.170
+
+After the late change (R13) no figure in these tables moves by more than
+0.009 ns.
+
+These figures are set by four things.
+
+* The chain at the root of the top's register tree puts 1.61 ns of the top's
+  3.77 ns ahead of the tree (slow corner). The ungated registers below it
+  span only 0.245 ns.
+* The gated branches set the top's spread. The gather clock gate
+  (``u_seq.u_gather_gate``) clocks the 256 gather registers (``gb_data``),
+  which span 3.203 to 3.910 ns and hold the top's earliest register. The
+  latest registers are those of ``u_ctx.g_entry[0]``, at 4.053 ns, with 21
+  delay buffers on their path, ten of them in front of their gate alone.
+* The SRAM branch of each slice runs 0.98 ns ahead of the slice's registers
+  at the slow corner (0.44 ns at the fast corner).
+* The slice pins are balanced by ``slice_clocks.tcl`` on the placed design,
+  before routing. In the routed design ``u_slice1`` is reached 0.28 ns
+  earlier than ``u_slice0``, so the slices' mean register clocks span
+  3.409 to 3.700 ns, and ``u_slice1`` has the largest skews across its
+  boundary.
+
+The clock tree takes about half of the top's own power and a fifth of the
+slice's, from the power check of each level's sign-off (typical corner, on
+the workload, run R13).
+
+.. list-table:: Clock power (R13)
+   :header-rows: 1
+
+   * - figure
+     - ``pacaya_rpe``, own cells
+     - ``rpe_slice``
+   * - power of the level (mW)
+     - 84.0 (324.0 with the four slices)
+     - 60.0, of which 25.1 in the SRAMs
+   * - clock tree (mW)
+     - 40.9, 48.7% of 84.0
+     - 12.3, 20.5% of 60.0 (35.2% of the 34.9 outside the SRAMs)
+   * - clock buffers
+     - 1,735 ``sg13g2_buf_16``, 39.2 mW
+     - 1,131 ``sg13g2_buf_16``, 10.5 mW
+   * - of which the ungated register tree
+     - 1,032 buffers, 30.7 mW
+     - 343 buffers, 10.1 mW
+   * - balancing chains
+     - 108 ``sg13g2_buf_16``, 2.66 mW, of which the root chain 0.37 mW
+     - none
+
+Candidates for a later power job
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None of these has been made or timed. Each one must close setup, hold and the
+slice port budgets again.
+
+* The register trees are built of ``sg13g2_buf_16`` down to the leaves, 1,032
+  buffers for the top's 4,835 ungated registers, and they take three quarters
+  of the top's clock power. Smaller leaf buffers, or the tree builder's buffer
+  list limited to smaller cells, would lower it most. The worst clock slew
+  of the top is 96.6 ps against the limit of 150 ps (R13), which leaves room.
+* The root chain exists because the top balances its ungated registers to the
+  slices' insertion delay. It costs 15 ``sg13g2_buf_16``, 0.37 mW and 1.61 ns
+  of insertion delay at the slow corner, which the chip's own clock tree must
+  match. Without it the top's ungated registers would be clocked about
+  1.6 ns before the slices' registers and the gated branches. Paths from them
+  into the slices would need that much more hold delay, and paths back would
+  lose that much setup margin. Removing it needs the slices and the gated
+  branches to be clocked earlier by the same amount. The path to the slice
+  pins holds 10 to 16 cells, 0.68 ns of them in ``delaybuf_86_clk`` to
+  ``delaybuf_92_clk``, and the gated branches carry chains of their own, so
+  part of that can come from the first tree. The chain also carries the clock
+  0.8 mm up the spine, so a plain trunk would still need buffers.
+* The 108 balancing buffers on ``clk`` are all ``sg13g2_buf_16``, most of
+  them driving a single cell. Delay cells (``sg13g2_dlygate4sd3_1``) in their
+  place could save most of their 2.66 mW, at the cost of slower edges inside
+  the chains.
+* Balancing the slice pins again on the routed design would bring
+  ``u_slice1`` in line with the other slices. By the figures above, the worst
+  skew across the boundary would fall from 0.62 ns to the 0.47 ns of
+  ``u_slice3`` at the slow corner. This lowers skew, not power.
+
 AHB-Lite slave
 --------------
 
@@ -261,7 +509,8 @@ Liberty view is written by ``flow/common/views.sh`` in an OpenROAD session
 with only its own corner loaded, from the routed database and its extracted
 parasitics (wire capacitance scaled by 1.12 at the slow corner and 0.88 at the
 fast one), and from the SDC without its driving cells, so that no arc includes
-a driver of the clock port. The LEF is the abstract of the routed database.
+a driver of the clock port. The LEF is the abstract of the routed database,
+with the antenna data described below.
 
 .. list-table::
    :header-rows: 1
@@ -292,6 +541,119 @@ a driver of the clock port. The LEF is the abstract of the routed database.
 
 The GDS of both levels is delivered before and after the late change, which is
 described in the Pacaya-RPE specification, section Late change.
+
+Antenna data in the abstracts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each signal pin of both abstracts carries antenna data in the form of the
+kit's cell LEF, so that the level above can check the nets that enter the
+block. ``flow/common/lef_antenna.py``, run by ``flow/common/views.sh`` on the
+abstract that it has just written, sums the ``ANTENNAGATEAREA`` of the cell
+and macro inputs that each input pin's net reaches inside the level, and gives
+each output pin the ``ANTENNADIFFAREA`` of its driver. Antenna diodes
+(``sg13g2_antennanp``) on a pin's net add their diffusion area, on input pins
+too. The figures are written on the pin's own layer and are read from a
+netlist that ``write_verilog`` writes from the routed database, since
+``6_final.v`` leaves out the diodes. An input that reaches no cell has no
+antenna data, and only the inputs named in ``views.sh`` may do so: ``test_mode``
+of the slice, and ``hburst``, ``hprot``, ``htrans[0]`` and ``hwdata[31:16]``
+of the top, which the AHB-Lite slave ignores.
+
+.. list-table:: Largest antenna areas per port group in um2 (netlists of run R13)
+   :header-rows: 1
+   :widths: 12 42 10 18 18
+
+   * - level
+     - ports
+     - dir
+     - ``ANTENNAGATEAREA``
+     - ``ANTENNADIFFAREA``
+   * - ``rpe_slice``
+     - ``clk``
+     - in
+     - 4.3524
+     - none
+   * - ``rpe_slice``
+     - ``rst_n``, ``res_ready``
+     - in
+     - 0.1807
+     - none
+   * - ``rpe_slice``
+     - ``cmd_*``
+     - in
+     - 0.1807
+     - 2.0154 (diode on five pins)
+   * - ``rpe_slice``
+     - ``scan_en``
+     - in
+     - 1.4508
+     - none
+   * - ``rpe_slice``
+     - ``scan_in``
+     - in
+     - 0.1092
+     - none
+   * - ``rpe_slice``
+     - ``res_data``, ``res_err``, ``res_valid``, ``scan_out``
+     - out
+     - none
+     - 0.7086
+   * - ``pacaya_rpe``
+     - ``clk``, ``hclk``
+     - in
+     - 2.9016
+     - none
+   * - ``pacaya_rpe``
+     - ``rst_n``, ``hresetn``
+     - in
+     - 0.1807
+     - none
+   * - ``pacaya_rpe``
+     - ``s_axis_*``
+     - in
+     - 0.1807
+     - 2.0154 (diode on eleven pins)
+   * - ``pacaya_rpe``
+     - ``desc_*``
+     - in
+     - 0.2132
+     - none
+   * - ``pacaya_rpe``
+     - ``m_axis_tready``, ``sts_ready``
+     - in
+     - 0.1807
+     - none
+   * - ``pacaya_rpe``
+     - AHB-Lite (``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hwdata``, ``hready``)
+     - in
+     - 0.1807
+     - none
+   * - ``pacaya_rpe``
+     - ``scan_en``, ``test_mode``
+     - in
+     - 0.2132
+     - none
+   * - ``pacaya_rpe``
+     - ``scan_in``
+     - in
+     - 0.7254
+     - 2.0154 (diode on two pins)
+   * - ``pacaya_rpe``
+     - ``m_axis_*``, ``sts_*``, ``s_axis_tready``, ``desc_ready``
+     - out
+     - none
+     - 0.7086
+   * - ``pacaya_rpe``
+     - ``hrdata``, ``hreadyout``, ``hresp``, ``irq``
+     - out
+     - none
+     - 0.7086
+   * - ``pacaya_rpe``
+     - ``scan_out``
+     - out
+     - none
+     - 2.8272
 
 Late change
 -----------

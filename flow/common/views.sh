@@ -9,18 +9,25 @@ views=${3:-$root/build/views}
 results=$work/results/ihp-sg13g2/$level
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 
-# macros of the level, one list per corner
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+
+# macros of the level, one list per corner, and their LEFs. the inputs named unloaded reach no
+# cell: test_mode in the slice, and the AHB-Lite inputs that the slave ignores in the top
 case $level in
   rpe_slice)
-    sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+    sram=$kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
     slow_macros=${sram}_slow_1p08V_125C.lib
     typ_macros=${sram}_typ_1p20V_25C.lib
     fast_macros=${sram}_fast_1p32V_m55C.lib
+    macro_lefs=(--cell-lef "$kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef")
+    unloaded=(--unloaded test_mode)
     ;;
   pacaya_rpe)
     slow_macros=$views/rpe_slice_slow.lib
     typ_macros=$views/rpe_slice_typ.lib
     fast_macros=$views/rpe_slice_fast.lib
+    macro_lefs=(--cell-lef "$views/rpe_slice.lef")
+    unloaded=(--unloaded hburst --unloaded hprot --unloaded "htrans[0]" --unloaded "hwdata[31:16]")
     ;;
 esac
 
@@ -65,4 +72,14 @@ for corner in slow typ fast; do
   env "${settings[@]}" openroad -no_init -threads 8 -exit "$root/flow/common/write_views.tcl" \
     > "$work/views_$corner.log" 2>&1
 done
+
+# antenna areas of the abstract's pins. the netlist is written again from the database, because
+# 6_final.v leaves out the antenna diodes with the other physical-only cells
+netlist=$work/views_netlist.v
+echo "read_db $odb
+write_verilog $netlist" > "$work/views_netlist.tcl"
+openroad -no_init -threads 4 -exit "$work/views_netlist.tcl" > "$work/views_netlist.log" 2>&1
+python3 "$root/flow/common/lef_antenna.py" "$views/$level.lef" --netlist "$netlist" \
+  --cell-lef "$kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef" "${macro_lefs[@]}" "${unloaded[@]}" \
+  || { rm -f "$views/$level.lef"; exit 1; }
 ls "$views"/$level*

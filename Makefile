@@ -102,11 +102,9 @@ slice-eco-signoff: slice-eco
 top-eco-signoff: top-eco
 	signoff run signoff/pacaya_rpe_eco.toml --out build/signoff/pacaya_rpe_eco -j $(THREADS) --record
 
-# every own check runs, and the target fails if any of them failed
+# every own check runs, four at a time, and the target fails if any of them failed
 own-checks:
-	@failed=0; while read -r check; do \
-	  echo "== $$check"; eval "$$check" || { echo "OWN CHECK FAILED: $$check"; failed=1; }; \
-	done < scripts/own_checks.txt; exit $$failed
+	scripts/own_checks.sh
 
 # hand-off views for chip integration, as signed off and after the late change, from the
 # databases of the last make signoff

@@ -102,6 +102,20 @@ def budget(facts, direction, port, side):
     return found
 
 
+def check_inputs(settings, corners, modes):
+    needed = [settings.get("top_netlist"), settings.get("slice_netlist")]
+    for corner in corners:
+        needed += liberty(corner)
+        needed += [settings["top_spef"].get(corner), settings["slice_spef"].get(corner)]
+    for mode in modes:
+        needed += [ROOT / MODES[mode][0]]
+    for path in needed:
+        if path is None:
+            raise Unreadable("name both netlists and a SPEF of each level for every corner (see --help)")
+        if not Path(path).is_file():
+            raise Unreadable(f"missing {path}")
+
+
 def placed_views(level, odb, folder):
     folder.mkdir(parents=True, exist_ok=True)
     netlist = folder / f"{level}.v"
@@ -116,7 +130,7 @@ def placed_views(level, odb, folder):
     return netlist, spef
 
 
-def session(settings, mode, corner, folder):
+def session(settings, mode, corner, folder, script=HERE / "flat_sta.tcl"):
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "facts.tsv").unlink(missing_ok=True)
     top_sdc, _ = MODES[mode]
@@ -140,7 +154,7 @@ def session(settings, mode, corner, folder):
         TMPDIR="/tmp",
     )
     with open(folder / "sta.log", "w") as log:
-        subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(HERE / "flat_sta.tcl")],
+        subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)],
                        env=environment, stdout=log, stderr=subprocess.STDOUT, cwd=folder)
     return folder
 
@@ -367,17 +381,7 @@ def main():
         settings["top_spef"].update(corner_files(arguments.top_spef, "--top-spef"))
         settings["slice_spef"].update(corner_files(arguments.slice_spef, "--slice-spef"))
 
-        needed = [settings.get("top_netlist"), settings.get("slice_netlist")]
-        for corner in arguments.corners:
-            needed += liberty(corner)
-            needed += [settings["top_spef"].get(corner), settings["slice_spef"].get(corner)]
-        for mode in arguments.modes:
-            needed += [ROOT / MODES[mode][0]]
-        for path in needed:
-            if path is None:
-                raise Unreadable("name both netlists and a SPEF of each level for every corner (see --help)")
-            if not Path(path).is_file():
-                raise Unreadable(f"missing {path}")
+        check_inputs(settings, arguments.corners, arguments.modes)
     except Unreadable as problem:
         print(f"FAIL  inputs                       {problem}")
         return 1

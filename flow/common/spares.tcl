@@ -140,6 +140,7 @@ foreach net $clock_nets {
 }
 
 set total 0
+set untouchable {}
 set island 0
 foreach {centre_x centre_y} $centres {
   set name [format spare_%02d $island]
@@ -239,12 +240,26 @@ foreach {centre_x centre_y} $centres {
 
   foreach inst $cells {
     if {[$inst findITerm CLK] eq "NULL"} {
-      $inst setDoNotTouch 1
+      lappend untouchable $inst
     }
   }
   incr total [llength $cells]
   utl::info FLW 975 [format "%s at %.1f %.1f: %d cells, clock %s" $name $centre_x $centre_y \
     [llength $cells] [$clock_net getName]]
   incr island
+}
+# supplies first: global_connect passes over cells that carry dont_touch
+global_connect
+set unsupplied 0
+foreach inst $untouchable {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unsupplied
+    }
+  }
+  $inst setDoNotTouch 1
+}
+if {$unsupplied} {
+  utl::error FLW 979 "$unsupplied supply pins of spare cells are on no net"
 }
 utl::info FLW 976 "$island spare islands, $total cells"

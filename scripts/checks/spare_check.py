@@ -111,6 +111,9 @@ def main():
             for iterm in inst.getITerms():
                 net = iterm.getNet()
                 if iterm.getSigType() in ("POWER", "GROUND"):
+                    # global_connect passes over dont_touch cells, so a supply pin can be left open
+                    if net is None:
+                        problems.append(f"{inst.getName()}/{iterm.getMTerm().getName()} is on no supply net")
                     continue
                 pin = iterm.getMTerm().getName()
                 if iterm.isInputSignal():

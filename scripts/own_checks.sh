@@ -16,9 +16,15 @@ while read -r check; do
 done < scripts/own_checks.txt
 
 start=$(date +%s)
+# lines of one script share its work folder under build/checks, so they run one after another;
+# the scripts run side by side
+for command in "$logs"/*.cmd; do
+  script=$(awk '{print $2}' "$command")
+  printf '%s\n' "$command" >> "$logs/group.$(basename -- "$script")"
+done
 # shellcheck disable=SC2016
-ls "$logs"/*.cmd | xargs -P "$jobs" -I{} bash -c \
-  'base=${1%.cmd}; begin=$(date +%s); eval "$(cat "$1")" > "$base.log" 2>&1; echo $? > "$base.rc"; echo $(( $(date +%s) - begin )) > "$base.time"' \
+ls "$logs"/group.* | xargs -P "$jobs" -I{} bash -c \
+  'while read -r command; do base=${command%.cmd}; begin=$(date +%s); eval "$(cat "$command")" > "$base.log" 2>&1; echo $? > "$base.rc"; echo $(( $(date +%s) - begin )) > "$base.time"; done < "$1"' \
   _ {}
 
 failed=0

@@ -32,6 +32,13 @@ global_route -start_incremental
 # a scripted change of the netlist, such as an ECO, goes in ahead of the repair. an ECO repairs
 # only its own cells and nets, so the cells and nets it found stay as they were
 if {[info exists ::env(REPAIR_PATCH_TCL)]} {
+  # cells that carry dont_touch of their own, such as the spare islands, keep it afterwards
+  set held_insts {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend held_insts $inst
+    }
+  }
   set kept_nets {}
   foreach net [$block getNets] {
     lappend kept_nets $net
@@ -268,6 +275,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 if {[info exists kept_nets]} {
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
+  }
+  foreach inst $held_insts {
+    $inst setDoNotTouch 1
   }
   foreach net $kept_nets {
     $net setDoNotTouch 0

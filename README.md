@@ -71,6 +71,34 @@ the last `make signoff`; for release 1.0 they were built from R13's
 databases. `runs/signoff.csv` holds the figures of R13's four sign-offs
 (`--record`).
 
+### Release 1.1 (in progress)
+
+Release 1.1 adds spare-cell islands at both levels (specification, Spare
+cells), a data transition limit of 1.25 ns in both levels' SDC, and antenna
+areas on every pin of both abstracts. It also adds the flat clock-tree and
+electrical-margin reports. It is not signed off. Its first full run, R15
+(`runs/index.rst`, commit e2dc782), signed off `rpe_slice` and
+`rpe_slice_eco`. The top had not finished its repair stage when the run
+ended. Open items:
+
+- the top's sign-off, before and after the late change;
+- `--release` on all four configurations;
+- a complete `make own-checks`;
+- the top's slew and clock figures.
+
+The spare check fails on R15's slice after the late change, because the
+repair stage dropped `dont_touch` from the spares. The stage is now fixed, but
+no run has tested the fix yet.
+
+The top's rtl check does not prove 6 of its compare points:
+`u_ctx.g_entry[0..3].op[3]` and `u_egress.entry_op[0..1][3]`. It covers them
+with random cycles only. These registers have no reset and take a constant only
+from their first load, so induction does not close on them (specification,
+Constraints).
+
+Release 1.0 can still be rebuilt: check out commit 5ffb370, whose design is
+that of d9a55f0, and run `make -j3 signoff THREADS=8`.
+
 ## Layout
 
 ```

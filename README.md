@@ -94,7 +94,7 @@ The top's rtl check does not prove 6 of its compare points:
 `u_ctx.g_entry[0..3].op[3]` and `u_egress.entry_op[0..1][3]`. It covers them
 with random cycles only. These registers have no reset and take a constant only
 from their first load, so induction does not close on them (specification,
-Constraints).
+Descriptors and units).
 
 Release 1.0 can still be rebuilt: check out commit 5ffb370, whose design is
 that of d9a55f0, and run `make -j3 signoff THREADS=8`.

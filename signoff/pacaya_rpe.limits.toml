@@ -68,8 +68,9 @@ max = 600
 figure = "bench_drain_latency"
 max = 12
 
-# outline fixed at RTL freeze: 2,688.00 x 2,067.66 um, 1.30 wide to 1 tall
+# outline fixed again at the RTL freeze that sets the planned staging depth of 8, about 1.3 wide to 1 tall; until the
+# lead locks that figure it may only be smaller than the 2,688.00 x 2,067.66 um of the depth-12 freeze
 [[goal]]
 figure = "die_area_um2"
-min = 5557800
+min = 4400000
 max = 5557900

@@ -21,8 +21,9 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
 
-# outline fixed at RTL freeze: 1,115.04 x 892.08 um, the slice at 56% utilization
+# outline fixed again at the RTL freeze that sets the planned staging depth of 8, with the slice at 56% utilization;
+# until the lead locks that figure it may only be smaller than the 1,115.04 x 892.08 um of the depth-12 freeze
 [[goal]]
 figure = "die_area_um2"
-min = 994650
+min = 795000
 max = 994750

@@ -1,10 +1,10 @@
 package rpe_pkg;
 
   // staging buffer depth, legal 4 to 12
-  localparam int OUT_DEPTH = 12;
+  localparam int OUT_DEPTH = 8;
 
   // scan chains of one slice, and of the top's own logic by domain
-  localparam int SLICE_CHAINS = 5;
+  localparam int SLICE_CHAINS = 4;
   localparam int TOP_CLK_CHAINS = 11;
   localparam int TOP_HCLK_CHAINS = 1;
   localparam int TOP_CHAINS = TOP_CLK_CHAINS + TOP_HCLK_CHAINS + 4 * SLICE_CHAINS;

@@ -6,50 +6,48 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # the chip's mesh feeds the top's TopMetal2 straps at their west and east ends
 [power]
 sources.VDD = [
-  ["TopMetal2", 13.08, 46.34], ["TopMetal2", 2674.92, 46.34], ["TopMetal2", 13.08, 96.34], ["TopMetal2", 2674.92, 96.34],
-  ["TopMetal2", 13.08, 146.34], ["TopMetal2", 2674.92, 146.34], ["TopMetal2", 13.08, 196.34], ["TopMetal2", 2674.92, 196.34],
-  ["TopMetal2", 13.08, 246.34], ["TopMetal2", 2674.92, 246.34], ["TopMetal2", 13.08, 296.34], ["TopMetal2", 2674.92, 296.34],
-  ["TopMetal2", 13.08, 346.34], ["TopMetal2", 2674.92, 346.34], ["TopMetal2", 13.08, 396.34], ["TopMetal2", 2674.92, 396.34],
-  ["TopMetal2", 13.08, 446.34], ["TopMetal2", 2674.92, 446.34], ["TopMetal2", 13.08, 496.34], ["TopMetal2", 2674.92, 496.34],
-  ["TopMetal2", 13.08, 546.34], ["TopMetal2", 2674.92, 546.34], ["TopMetal2", 13.08, 596.34], ["TopMetal2", 2674.92, 596.34],
-  ["TopMetal2", 13.08, 646.34], ["TopMetal2", 2674.92, 646.34], ["TopMetal2", 13.08, 696.34], ["TopMetal2", 2674.92, 696.34],
-  ["TopMetal2", 13.08, 746.34], ["TopMetal2", 2674.92, 746.34], ["TopMetal2", 13.08, 796.34], ["TopMetal2", 2674.92, 796.34],
-  ["TopMetal2", 13.08, 846.34], ["TopMetal2", 2674.92, 846.34], ["TopMetal2", 13.08, 896.34], ["TopMetal2", 2674.92, 896.34],
-  ["TopMetal2", 13.08, 946.34], ["TopMetal2", 2674.92, 946.34], ["TopMetal2", 13.08, 996.34], ["TopMetal2", 2674.92, 996.34],
-  ["TopMetal2", 13.08, 1046.34], ["TopMetal2", 2674.92, 1046.34], ["TopMetal2", 13.08, 1096.34], ["TopMetal2", 2674.92, 1096.34],
-  ["TopMetal2", 13.08, 1146.34], ["TopMetal2", 2674.92, 1146.34], ["TopMetal2", 13.08, 1196.34], ["TopMetal2", 2674.92, 1196.34],
-  ["TopMetal2", 13.08, 1246.34], ["TopMetal2", 2674.92, 1246.34], ["TopMetal2", 13.08, 1296.34], ["TopMetal2", 2674.92, 1296.34],
-  ["TopMetal2", 13.08, 1346.34], ["TopMetal2", 2674.92, 1346.34], ["TopMetal2", 13.08, 1396.34], ["TopMetal2", 2674.92, 1396.34],
-  ["TopMetal2", 13.08, 1446.34], ["TopMetal2", 2674.92, 1446.34], ["TopMetal2", 13.08, 1496.34], ["TopMetal2", 2674.92, 1496.34],
-  ["TopMetal2", 13.08, 1546.34], ["TopMetal2", 2674.92, 1546.34], ["TopMetal2", 13.08, 1596.34], ["TopMetal2", 2674.92, 1596.34],
-  ["TopMetal2", 13.08, 1646.34], ["TopMetal2", 2674.92, 1646.34], ["TopMetal2", 13.08, 1696.34], ["TopMetal2", 2674.92, 1696.34],
-  ["TopMetal2", 13.08, 1746.34], ["TopMetal2", 2674.92, 1746.34], ["TopMetal2", 13.08, 1796.34], ["TopMetal2", 2674.92, 1796.34],
-  ["TopMetal2", 13.08, 1846.34], ["TopMetal2", 2674.92, 1846.34], ["TopMetal2", 13.08, 1896.34], ["TopMetal2", 2674.92, 1896.34],
-  ["TopMetal2", 13.08, 1946.34], ["TopMetal2", 2674.92, 1946.34], ["TopMetal2", 13.08, 1996.34], ["TopMetal2", 2674.92, 1996.34],
-  ["TopMetal2", 13.08, 2046.34], ["TopMetal2", 2674.92, 2046.34],
+  ["TopMetal2", 13.08, 46.34], ["TopMetal2", 2577.96, 46.34], ["TopMetal2", 13.08, 96.34], ["TopMetal2", 2577.96, 96.34],
+  ["TopMetal2", 13.08, 146.34], ["TopMetal2", 2577.96, 146.34], ["TopMetal2", 13.08, 196.34], ["TopMetal2", 2577.96, 196.34],
+  ["TopMetal2", 13.08, 246.34], ["TopMetal2", 2577.96, 246.34], ["TopMetal2", 13.08, 296.34], ["TopMetal2", 2577.96, 296.34],
+  ["TopMetal2", 13.08, 346.34], ["TopMetal2", 2577.96, 346.34], ["TopMetal2", 13.08, 396.34], ["TopMetal2", 2577.96, 396.34],
+  ["TopMetal2", 13.08, 446.34], ["TopMetal2", 2577.96, 446.34], ["TopMetal2", 13.08, 496.34], ["TopMetal2", 2577.96, 496.34],
+  ["TopMetal2", 13.08, 546.34], ["TopMetal2", 2577.96, 546.34], ["TopMetal2", 13.08, 596.34], ["TopMetal2", 2577.96, 596.34],
+  ["TopMetal2", 13.08, 646.34], ["TopMetal2", 2577.96, 646.34], ["TopMetal2", 13.08, 696.34], ["TopMetal2", 2577.96, 696.34],
+  ["TopMetal2", 13.08, 746.34], ["TopMetal2", 2577.96, 746.34], ["TopMetal2", 13.08, 796.34], ["TopMetal2", 2577.96, 796.34],
+  ["TopMetal2", 13.08, 846.34], ["TopMetal2", 2577.96, 846.34], ["TopMetal2", 13.08, 896.34], ["TopMetal2", 2577.96, 896.34],
+  ["TopMetal2", 13.08, 946.34], ["TopMetal2", 2577.96, 946.34], ["TopMetal2", 13.08, 996.34], ["TopMetal2", 2577.96, 996.34],
+  ["TopMetal2", 13.08, 1046.34], ["TopMetal2", 2577.96, 1046.34], ["TopMetal2", 13.08, 1096.34], ["TopMetal2", 2577.96, 1096.34],
+  ["TopMetal2", 13.08, 1146.34], ["TopMetal2", 2577.96, 1146.34], ["TopMetal2", 13.08, 1196.34], ["TopMetal2", 2577.96, 1196.34],
+  ["TopMetal2", 13.08, 1246.34], ["TopMetal2", 2577.96, 1246.34], ["TopMetal2", 13.08, 1296.34], ["TopMetal2", 2577.96, 1296.34],
+  ["TopMetal2", 13.08, 1346.34], ["TopMetal2", 2577.96, 1346.34], ["TopMetal2", 13.08, 1396.34], ["TopMetal2", 2577.96, 1396.34],
+  ["TopMetal2", 13.08, 1446.34], ["TopMetal2", 2577.96, 1446.34], ["TopMetal2", 13.08, 1496.34], ["TopMetal2", 2577.96, 1496.34],
+  ["TopMetal2", 13.08, 1546.34], ["TopMetal2", 2577.96, 1546.34], ["TopMetal2", 13.08, 1596.34], ["TopMetal2", 2577.96, 1596.34],
+  ["TopMetal2", 13.08, 1646.34], ["TopMetal2", 2577.96, 1646.34], ["TopMetal2", 13.08, 1696.34], ["TopMetal2", 2577.96, 1696.34],
+  ["TopMetal2", 13.08, 1746.34], ["TopMetal2", 2577.96, 1746.34], ["TopMetal2", 13.08, 1796.34], ["TopMetal2", 2577.96, 1796.34],
+  ["TopMetal2", 13.08, 1846.34], ["TopMetal2", 2577.96, 1846.34], ["TopMetal2", 13.08, 1896.34], ["TopMetal2", 2577.96, 1896.34],
+  ["TopMetal2", 13.08, 1946.34], ["TopMetal2", 2577.96, 1946.34],
 ]
 sources.VSS = [
-  ["TopMetal2", 13.08, 21.34], ["TopMetal2", 2674.92, 21.34], ["TopMetal2", 13.08, 71.34], ["TopMetal2", 2674.92, 71.34],
-  ["TopMetal2", 13.08, 121.34], ["TopMetal2", 2674.92, 121.34], ["TopMetal2", 13.08, 171.34], ["TopMetal2", 2674.92, 171.34],
-  ["TopMetal2", 13.08, 221.34], ["TopMetal2", 2674.92, 221.34], ["TopMetal2", 13.08, 271.34], ["TopMetal2", 2674.92, 271.34],
-  ["TopMetal2", 13.08, 321.34], ["TopMetal2", 2674.92, 321.34], ["TopMetal2", 13.08, 371.34], ["TopMetal2", 2674.92, 371.34],
-  ["TopMetal2", 13.08, 421.34], ["TopMetal2", 2674.92, 421.34], ["TopMetal2", 13.08, 471.34], ["TopMetal2", 2674.92, 471.34],
-  ["TopMetal2", 13.08, 521.34], ["TopMetal2", 2674.92, 521.34], ["TopMetal2", 13.08, 571.34], ["TopMetal2", 2674.92, 571.34],
-  ["TopMetal2", 13.08, 621.34], ["TopMetal2", 2674.92, 621.34], ["TopMetal2", 13.08, 671.34], ["TopMetal2", 2674.92, 671.34],
-  ["TopMetal2", 13.08, 721.34], ["TopMetal2", 2674.92, 721.34], ["TopMetal2", 13.08, 771.34], ["TopMetal2", 2674.92, 771.34],
-  ["TopMetal2", 13.08, 821.34], ["TopMetal2", 2674.92, 821.34], ["TopMetal2", 13.08, 871.34], ["TopMetal2", 2674.92, 871.34],
-  ["TopMetal2", 13.08, 921.34], ["TopMetal2", 2674.92, 921.34], ["TopMetal2", 13.08, 971.34], ["TopMetal2", 2674.92, 971.34],
-  ["TopMetal2", 13.08, 1021.34], ["TopMetal2", 2674.92, 1021.34], ["TopMetal2", 13.08, 1071.34], ["TopMetal2", 2674.92, 1071.34],
-  ["TopMetal2", 13.08, 1121.34], ["TopMetal2", 2674.92, 1121.34], ["TopMetal2", 13.08, 1171.34], ["TopMetal2", 2674.92, 1171.34],
-  ["TopMetal2", 13.08, 1221.34], ["TopMetal2", 2674.92, 1221.34], ["TopMetal2", 13.08, 1271.34], ["TopMetal2", 2674.92, 1271.34],
-  ["TopMetal2", 13.08, 1321.34], ["TopMetal2", 2674.92, 1321.34], ["TopMetal2", 13.08, 1371.34], ["TopMetal2", 2674.92, 1371.34],
-  ["TopMetal2", 13.08, 1421.34], ["TopMetal2", 2674.92, 1421.34], ["TopMetal2", 13.08, 1471.34], ["TopMetal2", 2674.92, 1471.34],
-  ["TopMetal2", 13.08, 1521.34], ["TopMetal2", 2674.92, 1521.34], ["TopMetal2", 13.08, 1571.34], ["TopMetal2", 2674.92, 1571.34],
-  ["TopMetal2", 13.08, 1621.34], ["TopMetal2", 2674.92, 1621.34], ["TopMetal2", 13.08, 1671.34], ["TopMetal2", 2674.92, 1671.34],
-  ["TopMetal2", 13.08, 1721.34], ["TopMetal2", 2674.92, 1721.34], ["TopMetal2", 13.08, 1771.34], ["TopMetal2", 2674.92, 1771.34],
-  ["TopMetal2", 13.08, 1821.34], ["TopMetal2", 2674.92, 1821.34], ["TopMetal2", 13.08, 1871.34], ["TopMetal2", 2674.92, 1871.34],
-  ["TopMetal2", 13.08, 1921.34], ["TopMetal2", 2674.92, 1921.34], ["TopMetal2", 13.08, 1971.34], ["TopMetal2", 2674.92, 1971.34],
-  ["TopMetal2", 13.08, 2021.34], ["TopMetal2", 2674.92, 2021.34],
+  ["TopMetal2", 13.08, 21.34], ["TopMetal2", 2577.96, 21.34], ["TopMetal2", 13.08, 71.34], ["TopMetal2", 2577.96, 71.34],
+  ["TopMetal2", 13.08, 121.34], ["TopMetal2", 2577.96, 121.34], ["TopMetal2", 13.08, 171.34], ["TopMetal2", 2577.96, 171.34],
+  ["TopMetal2", 13.08, 221.34], ["TopMetal2", 2577.96, 221.34], ["TopMetal2", 13.08, 271.34], ["TopMetal2", 2577.96, 271.34],
+  ["TopMetal2", 13.08, 321.34], ["TopMetal2", 2577.96, 321.34], ["TopMetal2", 13.08, 371.34], ["TopMetal2", 2577.96, 371.34],
+  ["TopMetal2", 13.08, 421.34], ["TopMetal2", 2577.96, 421.34], ["TopMetal2", 13.08, 471.34], ["TopMetal2", 2577.96, 471.34],
+  ["TopMetal2", 13.08, 521.34], ["TopMetal2", 2577.96, 521.34], ["TopMetal2", 13.08, 571.34], ["TopMetal2", 2577.96, 571.34],
+  ["TopMetal2", 13.08, 621.34], ["TopMetal2", 2577.96, 621.34], ["TopMetal2", 13.08, 671.34], ["TopMetal2", 2577.96, 671.34],
+  ["TopMetal2", 13.08, 721.34], ["TopMetal2", 2577.96, 721.34], ["TopMetal2", 13.08, 771.34], ["TopMetal2", 2577.96, 771.34],
+  ["TopMetal2", 13.08, 821.34], ["TopMetal2", 2577.96, 821.34], ["TopMetal2", 13.08, 871.34], ["TopMetal2", 2577.96, 871.34],
+  ["TopMetal2", 13.08, 921.34], ["TopMetal2", 2577.96, 921.34], ["TopMetal2", 13.08, 971.34], ["TopMetal2", 2577.96, 971.34],
+  ["TopMetal2", 13.08, 1021.34], ["TopMetal2", 2577.96, 1021.34], ["TopMetal2", 13.08, 1071.34], ["TopMetal2", 2577.96, 1071.34],
+  ["TopMetal2", 13.08, 1121.34], ["TopMetal2", 2577.96, 1121.34], ["TopMetal2", 13.08, 1171.34], ["TopMetal2", 2577.96, 1171.34],
+  ["TopMetal2", 13.08, 1221.34], ["TopMetal2", 2577.96, 1221.34], ["TopMetal2", 13.08, 1271.34], ["TopMetal2", 2577.96, 1271.34],
+  ["TopMetal2", 13.08, 1321.34], ["TopMetal2", 2577.96, 1321.34], ["TopMetal2", 13.08, 1371.34], ["TopMetal2", 2577.96, 1371.34],
+  ["TopMetal2", 13.08, 1421.34], ["TopMetal2", 2577.96, 1421.34], ["TopMetal2", 13.08, 1471.34], ["TopMetal2", 2577.96, 1471.34],
+  ["TopMetal2", 13.08, 1521.34], ["TopMetal2", 2577.96, 1521.34], ["TopMetal2", 13.08, 1571.34], ["TopMetal2", 2577.96, 1571.34],
+  ["TopMetal2", 13.08, 1621.34], ["TopMetal2", 2577.96, 1621.34], ["TopMetal2", 13.08, 1671.34], ["TopMetal2", 2577.96, 1671.34],
+  ["TopMetal2", 13.08, 1721.34], ["TopMetal2", 2577.96, 1721.34], ["TopMetal2", 13.08, 1771.34], ["TopMetal2", 2577.96, 1771.34],
+  ["TopMetal2", 13.08, 1821.34], ["TopMetal2", 2577.96, 1821.34], ["TopMetal2", 13.08, 1871.34], ["TopMetal2", 2577.96, 1871.34],
+  ["TopMetal2", 13.08, 1921.34], ["TopMetal2", 2577.96, 1921.34],
 ]
 
 [[mode]]

@@ -50,12 +50,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 # buffers bring them to 770,000 um2. the flops without a reset keep their reset pins tied high,
 # 5,560 pins on 4,423 shared tie cells (flow/common/ties.tcl, runs R08), and 26 tie-low cells
 # drive the constant outputs. the wide realigners and the slices' buses need that
-# at 55% of the rows or less to route, so 1,370,000 um2. the slices (1,115.04 x 892.08 um) stand
+# at 55% of the rows or less to route, so 1,370,000 um2. the slices (1,066.56 x 850.50 um) stand
 # flush with the core's north, west and east edges, 20 um apart, inside 10 um edges. a 241 um south
-# band and a 438 um spine give those rows at a width of 1.3 times the height: 2,688.00 x 2,067.66 um
-# on the site and row grid.
-export DIE_AREA = 0 0 2688.0 2067.66
-export CORE_AREA = 10.08 11.34 2677.92 2056.32
+# band and a 438 um spine give 1,373,000 um2 of rows at a width of 1.3 times the height:
+# 2,591.04 x 1,984.50 um on the site and row grid.
+export DIE_AREA = 0 0 2591.04 1984.5
+export CORE_AREA = 10.08 11.34 2580.96 1973.16
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(COMMON_FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
@@ -75,10 +75,10 @@ export PRE_RESIZE_TCL = $(COMMON_FLOW_DIR)/ties.tcl
 # registers, the status path and the egress, and two columns of eight up the spine
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/spares.tcl
 export SPARE_HALO = $(firstword $(MACRO_PLACE_HALO))
-export SPARE_ISLANDS = 113 132 318 132 523 132 728 132 933 132 1138 132 1344 132 1549 132 \
-  1754 132 1959 132 2164 132 2369 132 2574 132 \
-  1235 365 1453 365 1235 590 1453 590 1235 816 1453 816 1235 1041 1453 1041 \
-  1235 1267 1453 1267 1235 1492 1453 1492 1235 1718 1453 1718 1235 1943 1453 1943
+export SPARE_ISLANDS = 113 132 310 132 507 132 704 132 901 132 1098 132 1295 132 1492 132 \
+  1689 132 1886 132 2083 132 2280 132 2477 132 \
+  1186 360 1404 360 1186 575 1404 575 1186 790 1404 790 1186 1005 1404 1005 \
+  1186 1220 1404 1220 1186 1435 1404 1435 1186 1650 1404 1650 1186 1865 1404 1865
 export CAP_MARGIN = 10
 export SLEW_MARGIN = 20
 TOP_CLK_CHAINS := $(shell sed -n 's/.*TOP_CLK_CHAINS = \([0-9]*\);/\1/p' $(PROJECT_DIR)/rtl/rpe_pkg.sv)

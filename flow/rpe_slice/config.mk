@@ -39,12 +39,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 
 # floorplan
 # the SRAM column (four SRAMs of 702.83 x 136.97 um and two 100 um bands) is 771 um tall with its
-# 10 um halos and takes 433,600 um2 of the core. the scan-replaced netlist has 307,100 um2 of
-# standard cells, which need 548,300 um2 at 56%, so the core is 981,900 um2. a die width of 1.3
+# 10 um halos and takes 433,600 um2 of the core. the scan-replaced netlist has 258,700 um2 of
+# standard cells, which need 462,000 um2 at 56%, so the core is 895,600 um2. a die width of 1.3
 # times the height less 40 um keeps the planned top (300 um spine, 145 um south band, 20 um channel,
-# 10 um edges) 1.3 times wider than tall. on the site and row grid that is 1,115.04 x 892.08 um.
-export DIE_AREA = 0 0 1115.04 892.08
-export CORE_AREA = 2.4 3.78 1112.64 888.3
+# 10 um edges) 1.3 times wider than tall. on the site and row grid that is 1,066.56 x 850.50 um.
+export DIE_AREA = 0 0 1066.56 850.5
+export CORE_AREA = 2.4 3.78 1064.16 846.72
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(COMMON_FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(COMMON_FLOW_DIR)/fastroute.tcl
@@ -64,8 +64,8 @@ export PRE_RESIZE_TCL = $(COMMON_FLOW_DIR)/ties.tcl
 # the late change
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/spares.tcl
 export SPARE_HALO = $(firstword $(MACRO_PLACE_HALO))
-export SPARE_ISLANDS = 815 115 1013 115 815 335 1013 335 815 555 1013 555 815 730 1013 790 \
-  175 191 530 191 175 577 530 577 120 831 330 831 640 831
+export SPARE_ISLANDS = 802 115 977 115 802 335 977 335 802 555 977 555 802 730 977 790 \
+  175 191 530 191 175 577 530 577 120 811 330 811 640 811
 export CAP_MARGIN = 10
 export SCAN_MAX_LENGTH = 600
 export IO_PLACER_H = Metal3 Metal5

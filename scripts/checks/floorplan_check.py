@@ -16,6 +16,7 @@ UTILIZATION_TOLERANCE_PCT = 1.0
 MAX_HALO_UM = 10.0
 MAX_CHANNEL_UM = 40.0
 MAX_CHAIN = 600
+PLANNED_OUT_DEPTH = 8
 
 SLICE_SRAMS = [("u_sram_p_lo", "MX"), ("u_sram_q_lo", "R0"), ("u_sram_p_hi", "MX"), ("u_sram_q_hi", "R0")]
 BAND_UM = (90.0, 110.0)
@@ -55,10 +56,20 @@ def read_config(path):
     return values
 
 
+PACKAGE = os.path.join(PROJECT_DIR, "rtl", "rpe_pkg.sv")
+
+
 def package_constant(name):
-    with open(os.path.join(PROJECT_DIR, "rtl", "rpe_pkg.sv")) as package:
+    with open(PACKAGE) as package:
         match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", package.read())
+    if match is None:
+        raise SystemExit(f"{name} not found in {PACKAGE}")
     return int(match.group(1))
+
+
+def check_depth():
+    depth = package_constant("OUT_DEPTH")
+    report(depth == PLANNED_OUT_DEPTH, "staging depth", f"OUT_DEPTH {depth}, {PLANNED_OUT_DEPTH} planned")
 
 
 def load(path):
@@ -355,12 +366,17 @@ def main():
     parser.add_argument("--config", required=True, help="the level's ORFS config.mk")
     parser.add_argument("--results", required=True, help="ORFS results folder with 2_floorplan.odb and 3_place.odb")
     parser.add_argument("--odb", help="a later database of the level to check instead of 3_place.odb")
+    parser.add_argument("--package", help="the package with the depth and chain counts, rtl/rpe_pkg.sv by default")
     args = parser.parse_args()
+    if args.package:
+        global PACKAGE
+        PACKAGE = os.path.abspath(args.package)
 
     config = read_config(args.config)
     design = config["DESIGN_NAME"]
     placed = load(args.odb or os.path.join(args.results, "3_place.odb"))
 
+    check_depth()
     halo = check_halo_setting(config)
     check_keepouts(placed, halo)
     check_macros_legal(placed)

@@ -362,7 +362,7 @@ DMA rules
 The DMA fabric must keep these rules:
 
 * A strip's descriptor is sent before the strip. The strip's first beat may
-  follow in the cycle after the descriptor's transfer.
+  be sent in the cycle of the descriptor's transfer or later.
 * A strip is exactly 65 beats, starts on a beat boundary, and has
   ``s_axis_tlast`` on beat 64 only. Other lengths end with a length error and
   poison the unit.
@@ -379,8 +379,10 @@ The DMA fabric must keep these rules:
 * The descriptor port takes at most one descriptor every three cycles, and a
   waiting descriptor holds the port.
 
-``m_axis_tready`` and ``sts_ready`` may be held low at any time. The status
-queue holds 16 words, and descriptors wait at the port while it has no room.
+``m_axis_tready`` and ``sts_ready`` may be held low at any time. Descriptors
+wait at the port while 18 status words, reserved or not yet transferred and
+unbound reports included, are outstanding (16 in the status queue and two in
+the status port's buffer).
 
 Scan
 ----

@@ -133,10 +133,10 @@ Ingress stream
 
 A strip is 2,080 bytes, four sectors of 512 data bytes followed by an 8-byte
 protection tuple, sent as exactly 65 beats. Its first beat may be sent in the
-cycle after its descriptor's transfer, and ``s_axis_tlast`` must mark beat 64.
-Beats of up to eight strips may be interleaved in any order, one beat at a
-time. The tuple of sector ``s`` is at strip bytes ``520s+512`` to
-``520s+519``:
+cycle of its descriptor's transfer or in any later cycle, and ``s_axis_tlast``
+must mark beat 64. Beats of up to eight strips may be interleaved in any
+order, one beat at a time. The tuple of sector ``s`` is at strip bytes
+``520s+512`` to ``520s+519``:
 
 .. list-table::
    :header-rows: 1
@@ -164,18 +164,25 @@ Length rules:
 
 * A beat with ``s_axis_tlast`` before beat 64 ends the strip there. The strip
   retires with a length error, and the sector whose tuple was not reached is
-  not checked.
+  not checked. Its data bytes that do not complete a 32-byte word of the unit
+  are dropped, so that word gets no contribution from the strip and reads as
+  unwritten (zero, with ``res_err``) if no other strip wrote it.
 * Beat 64 without ``s_axis_tlast`` ends the strip with a length error. The
   beats that follow with that identifier are unbound.
 * A beat whose identifier has no bound descriptor is unbound. It is dropped
   and counted, and its identifier is reported once in a status word with
-  ``unbound`` set (see `Status word`_). A later unbound episode of the same
-  identifier, after it has been bound again, is reported again.
+  ``unbound`` set (see `Status word`_). Only an accumulate descriptor binds
+  its identifier, so beats that carry a drain's identifier are unbound, and an
+  accepted drain or invalid descriptor does not end an unbound episode of its
+  identifier. A later unbound episode of the same identifier, after an
+  accumulate descriptor has bound it again, is reported again.
 
 ``s_axis_tready`` is low while the engine is in reset, for the cycles in
 which the write-back sequencer gives a slot to a drain read and the
-two-entry input buffer is full, and once an unbound report waits for room in
-the status queue and the input buffer behind it has filled.
+two-entry input buffer is full, and while an unbound report enters the status
+queue, which takes a cycle (two when an invalid descriptor's status word
+enters in the same cycle), or waits there for room, once the input buffer
+behind it has filled.
 
 Descriptor
 ----------
@@ -279,10 +286,10 @@ Descriptor acceptance
 
 The descriptor port has no skid buffer. The engine samples the offered
 descriptor while ``desc_ready`` is low, checks it, and raises ``desc_ready``
-for exactly one cycle when the descriptor can be bound at once. The transfer
-in that cycle is the acceptance, and the strip's first beat may follow in the
-next cycle. An offered descriptor waits, with ``desc_ready`` low, while any
-of these holds:
+for exactly one cycle when the descriptor can be taken at once. The transfer
+in that cycle is the acceptance, and an accumulate's first beat may be sent
+in the same cycle. An offered descriptor waits, with ``desc_ready`` low, while
+any of these holds:
 
 * its identifier is still bound to a strip that has not retired;
 * it is an accumulate for a unit whose drain descriptor has been accepted and
@@ -291,7 +298,7 @@ of these holds:
 * the status queue cannot reserve an entry for it;
 * the engine is in reset.
 
-A descriptor that can be bound is sampled in the first cycle of its offer,
+A descriptor that can be taken is sampled in the first cycle of its offer,
 checked in the second, and taken in the third, so a DMA that keeps
 ``desc_valid`` high transfers one descriptor every three cycles. Descriptors are accepted in the order offered, since a waiting
 descriptor holds the port.
@@ -371,18 +378,51 @@ episode returns a status word as well.
      - 0
      -
 
-Status words produced in the same cycle by different events (a strip's
-retirement, a drain's completion, an invalid descriptor, an unbound report)
-enter the queue in an order that is not specified. Words of one kind keep the
-order of their events.
+Status words leave in the order in which they enter the status queue. Each
+kind of word enters the queue a number of cycles after its event:
 
-Any guard, tag or length error of a strip poisons its unit until the unit
-closes. The poison state is copied into the drain's egress context when the
-drain's last read issues, so a descriptor that reopens the unit cannot clear
-it for the remaining guards and the status word.
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - event
+     - enters the queue
+   * - strip
+     - transfer of the strip's last beat
+     - 5 cycles later at the earliest
+   * - drain
+     - transfer of the last beat of its result strips
+     - 1 cycle later
+   * - invalid descriptor
+     - transfer of the descriptor
+     - 1 cycle later
+   * - unbound report
+     - transfer of the episode's first beat
+     - 2 cycles later at the earliest
+
+A strip's word or an unbound report comes one cycle later for each cycle
+after the beat's transfer in which the ingress realigner, before the beat has
+passed it, is held or still takes an earlier beat. An unbound report also
+comes one cycle later for each cycle in which it waits to enter the queue. The
+realigner is held while a drain read takes the sequencer's slot from a
+repacked beat and while an unbound report enters the queue or waits to enter
+it. Words of one kind keep the order of their events. Of two words of
+different kinds, the one with the later event enters first when its delay is
+shorter by more than the time between the events. Words that enter in the
+same cycle enter in an order that is not specified.
+
+Any guard, tag or length error of a strip poisons its unit from the strip's
+retirement until the unit closes. The poison state is copied into the drain's
+egress context when the drain's last read issues, so a descriptor that reopens
+the unit cannot clear it for the remaining guards and the status word.
 
 The status queue holds 16 words. An entry is reserved for each descriptor at
-its acceptance, so strip and drain completions never wait for room.
+its acceptance, so strip and drain completions never wait for room. An
+unbound report takes a free entry when it enters, but leaves the last one to
+a descriptor that is being checked. A word frees its entry when it moves into
+the status port's two-entry skid buffer. Descriptors therefore wait at the
+port while 18 words, reserved or not yet transferred and unbound reports
+included, are outstanding (16 in the queue and two in the port's buffer).
 
 Registers
 ---------
@@ -415,7 +455,8 @@ engine-domain register while the engine is in reset ends with ERROR.
      - RO
      - 0
      - bits 2u+1:2u state of unit u (0 idle, 1 open, 2 drain pending, 3
-       draining), bit 8+u poison of unit u
+       draining), bit 8+u poison of unit u, set when a strip with an error
+       retires (see `Status word`_)
    * - 0x010
      - ``IRQ_STATUS``
      - hclk
@@ -522,16 +563,22 @@ all.
 
 Each domain holds its crossing reset for 12 of its own cycles after its reset
 is released, so the other side sees it. An engine-domain access whose address
-phase is sampled less than 12 ``clk`` cycles (90 ns) after the synchronized
-release of ``rst_n`` therefore still ends with ERROR. An engine-domain access therefore
-ends with ERROR until up to 25 ``hclk`` cycles (250 ns) after the
-synchronized release of ``rst_n``, and software polls a counter register until
-it completes with OKAY. An engine-domain access in the
-first cycle after ``hresetn`` rises is taken and waits out the 12 ``hclk``
-cycles of the crossing reset before it is sent across, so it has 12 or 13 more
-wait states than the same access at another time. An engine event that was not yet
-acknowledged when ``hresetn`` was asserted is sent again after the reset, so
-it can set its ``IRQ_STATUS`` bit after the reset.
+phase is sampled outside the AHB side's hold and less than 12 ``clk`` cycles
+(90 ns) after the synchronized release of ``rst_n`` therefore still ends with
+ERROR. Engine-domain accesses end with ERROR until up to 25 ``hclk`` cycles
+(250 ns) after the synchronized release of ``rst_n``, and software polls a
+counter register until an access completes with OKAY.
+
+An engine-domain access whose address phase falls in the AHB side's hold, as
+one in the first cycle after ``hresetn`` rises does, is taken and waits until
+the 12 ``hclk`` cycles of that hold have ended. It is then judged by the
+engine's state at that moment, whatever the time of its address phase. It ends
+with ERROR if the engine's reset or hold, as synchronized to ``hclk``, has not
+yet ended, and is otherwise sent across and ends with OKAY. Without an engine
+reset it has 12 or 13 more wait states than the same access at another time.
+An engine event that was not yet acknowledged when ``hresetn`` was asserted is
+sent again after the reset, so it can set its ``IRQ_STATUS`` bit after the
+reset.
 
 Requests that meet
 ------------------
@@ -555,8 +602,8 @@ Requests that meet
    * - an accumulate descriptor for a unit with a pending or active drain
      - waits at the port until the drain's last read has issued, then opens
        the unit afresh
-   * - two descriptors with one identifier
-     - the second waits until the first one's strip has retired
+   * - an accumulate descriptor and a later descriptor with its identifier
+     - the later one waits until the accumulate's strip has retired
    * - a beat whose identifier has no bound descriptor
      - dropped, counted in ``UNBOUND_BEATS``, reported once by status
    * - a drain read and an accumulate in one cycle

@@ -260,8 +260,10 @@ Descriptors and units
 
 The descriptor port has no skid buffer. ``rpe_desc_port`` samples an offered
 descriptor, checks it in the next cycle, and raises ``desc_ready`` for one
-cycle only when the descriptor can be bound at once. A descriptor that is
-taken is therefore always bound, and its strip's first beat finds its context.
+cycle only when the descriptor can be taken at once. An accumulate descriptor
+that is taken is therefore always bound, and its strip's first beat finds its
+context, even in the cycle of the transfer. Drain and invalid descriptors bind
+no identifier.
 The conditions for waiting are listed in the Pacaya-RPE interface, section
 Descriptor acceptance. The solver derives A0, B0, A1 and B1 from the sampled
 descriptor during the check cycles, and they are kept with the pending drain.
@@ -270,13 +272,13 @@ The context table holds, for each unit, its state (idle, open, drain pending,
 draining), the count of bound strips whose last command has not left the
 sequencer, the pending drain and the poison bit. A unit opens with its first
 accumulate descriptor, and a guard, tag or length error of any of its strips
-sets its poison bit. A drain descriptor goes at once into its unit's
-pending-drain slot, so it does not hold up the port. The drain starts in the
-cycle after the unit's last accumulate command has left the sequencer, when no
-other drain is active, in the order of acceptance. From the acceptance of the
-drain descriptor until the drain's last read has issued, an accumulate
-descriptor for the unit waits at the port, because it would otherwise join the
-stripe that is being drained.
+sets its poison bit when that strip retires. A drain descriptor goes at once
+into its unit's pending-drain slot, so it does not hold up the port. The drain
+starts in the cycle after the unit's last accumulate command has left the
+sequencer, when no other drain is active, in the order of acceptance. From
+the acceptance of the drain descriptor until the drain's last read has issued,
+an accumulate descriptor for the unit waits at the port, because it would
+otherwise join the stripe that is being drained.
 
 The unit closes when the drain's last read issues. Its poison bit is copied
 into the drain's egress context at that moment, so a descriptor that reopens
@@ -345,7 +347,9 @@ Drain latency
 
 A drain is uncontended when every accumulate command of its unit has left the
 sequencer before its acceptance, the egress is ready, and no other drain is
-active. Its first result beat then leaves at edge 10, two cycles inside the
+active. Its latency is counted from the edge at which the drain descriptor is
+transferred to the edge at which the first result beat is transferred, with
+``m_axis_tready`` high. An uncontended drain takes 11 cycles, one inside the
 limit of 12.
 
 .. list-table::
@@ -355,7 +359,7 @@ limit of 12.
    * - edge
      - step
    * - 0
-     - drain descriptor accepted
+     - drain descriptor transferred
    * - 1
      - context lookup, solver result taken from the pending drain
    * - 2
@@ -375,11 +379,12 @@ limit of 12.
    * - 9
      - egress realigner
    * - 10
-     - first result beat on ``m_axis_*``
+     - egress output register, first result beat valid on ``m_axis_*``
+   * - 11
+     - first result beat transferred
 
-The workload run reports the worst uncontended drain as
-``FIGURE drain_latency``. The testbench measures 11 cycles (R04), one inside
-the limit.
+The workload run reports the worst uncontended drain, counted in the same
+way, as ``FIGURE drain_latency``, and the figure agrees with the table (R04).
 
 Clocks, resets and modes
 ------------------------

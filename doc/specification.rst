@@ -119,7 +119,7 @@ The egress inserts the tuple by an eight-way select of 256 bits in front of
 its output skid buffer of two 261-bit entries, together about 4,900 cells,
 and needs the same CRC16 tree as the ingress (about 1,750 cells). The context
 group exceeds its joint estimate by a fifth. Its status queue holds 16 words
-of 17 bits in flops with two pushes in a cycle (1,659 cells), and the context
+of 17 bits in flops with up to three pushes in a cycle (1,659 cells), and the context
 table keeps four pending drain descriptors of 89 bits (892 cells). The
 sequencer and the AHB-Lite registers stay below their estimates, since the
 sequencer's 256-bit command and gather registers load through clock gates

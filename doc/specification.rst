@@ -231,7 +231,7 @@ identity coefficients.
 Staging buffer
 ~~~~~~~~~~~~~~
 
-The staging buffer has ``OUT_DEPTH`` entries, set in ``rpe_pkg`` (12, legal
+The staging buffer has ``OUT_DEPTH`` entries, set in ``rpe_pkg`` (8, legal
 range 4 to 12). An entry holds out0, out1 and ``res_err`` of one read, and
 each entry's registers are clocked through an ``rpe_clock_gate`` enabled by
 the entry's write. The head of the buffer is the result register that drives
@@ -241,10 +241,12 @@ and issues a drain read only with a credit, which returns when both beats of
 an entry have been popped. The buffer therefore cannot overflow, and the
 command port has no back-pressure.
 
-The slice is laid out at one depth, chosen at the first synthesis, and its
-scan chains and outline are sized for that depth. The slice had 13,146 cells
-at a depth of 8 and 15,140 at 12 (R01). The depth is 12 because that count is
-nearest the 15,000 planned.
+The slice is laid out at one depth, and its scan chains and outline are sized
+for that depth. The depth is the planned 8. The throughput is the same at 4, 8
+and 12 entries (see `Throughput`_), and each entry beyond 8 would add 129 scan
+flops and about 500 cells to every slice without changing any required
+figure. The floorplan check (``scripts/checks/floorplan_check.py``) fails on
+any other depth.
 
 Clock tree
 ~~~~~~~~~~
@@ -491,7 +493,7 @@ a synchronizer. They are stitched after placement, so the RTL ties
      - value
      - chains
    * - ``SLICE_CHAINS``
-     - 5
+     - 4
      - of each slice, engine domain
    * - ``TOP_CLK_CHAINS``
      - 11
@@ -500,14 +502,13 @@ a synchronizer. They are stitched after placement, so the RTL ties
      - 1
      - of the top's logic, AHB domain
    * - ``TOP_CHAINS``
-     - 32
+     - 28
      - at the top's scan ports, the slices' included
 
 At eight staging entries a slice was first estimated at about 1,950 to 2,250
-flops, which four chains of 600 hold. Each entry adds 129 flops, and at the
-chosen depth of 12 the slice has 2,775 flops (R01). They need a fifth chain,
-so the slice has five chains of 555 (R02). The top's logic was first
-estimated at about 5,000 scan flops and has 6,283 (R01) in its 12 chains.
+flops, which four chains of 600 hold. It has 2,257 scan flops in four chains
+of at most 565 (R17). The top's logic was first estimated at about 5,000 scan
+flops and has 6,283 (R01) in its 12 chains.
 
 Floorplan
 ---------

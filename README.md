@@ -156,13 +156,14 @@ top-place`, `make throughput`, `make cases`.
 ## Surviving mutants
 
 The draws of `signoff run --only mutants` on the committed RTL leave these
-survivors (top: 29 of 30 caught, 18 of 20 in control logic; slice: 30 of 30
-and 17 of 20; slice with the late change: 30 of 30 and 17 of 20; runs R08).
+survivors (top: 28 of 30 caught, 18 of 20 in control logic; slice: 30 of 30
+and 17 of 20; slice with the late change: 30 of 30 and 17 of 20; runs R17).
 No mutant of the late change's own logic survived. Each changes no behaviour at the ports, for the reason given,
 so no test can catch it.
 
 | level, number | change | why no port shows it |
 |---|---|---|
+| top 9 | the engine side's captured register select loses its reset | every request loads it at capture, one cycle before the access, and only an access uses it |
 | top 13 | the crossing's edge detector fires during a clear | the request it raises is blocked while the clear lasts (at least 12 cycles of the other side), and the word it captures is overwritten before any access reads it |
-| top 91, slice 95, 98, 106, slice with the late change 94, 98, 108 | the merge select acts on a drain | a drain writes only zero into a word that it has just marked unwritten, and its rebuild multiply uses the old values; the next accumulate of that word takes zero as its old value |
+| top 91, slice 94, 97, 105, slice with the late change 93, 97, 107 | the merge select acts on a drain | a drain writes only zero into a word that it has just marked unwritten, and its rebuild multiply uses the old values; the next accumulate of that word takes zero as its old value |
 | top 96 | the slice's `c2_valid` loses its reset | the synchronized reset spans at least one clock edge, at which `c2_valid` loads the cleared `c1_valid` |

@@ -70,13 +70,15 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.6
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/guard_region.tcl
 export PRE_RESIZE_TCL = $(COMMON_FLOW_DIR)/ties.tcl
 # spare islands (specification, Spare cells): thirteen along the south band, beside the AHB
 # registers, the status path and the egress, and two columns of eight up the spine
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/spares.tcl
 export SPARE_HALO = $(firstword $(MACRO_PLACE_HALO))
+# the two islands nearest the egress guard's fence stand beside it
 export SPARE_ISLANDS = 113 132 310 132 507 132 704 132 901 132 1098 132 1295 132 1492 132 \
-  1689 132 1886 132 2083 132 2280 132 2477 132 \
+  1600 132 1920 132 2083 132 2280 132 2477 132 \
   1186 360 1404 360 1186 575 1404 575 1186 790 1404 790 1186 1005 1404 1005 \
   1186 1220 1404 1220 1186 1435 1404 1435 1186 1650 1404 1650 1186 1865 1404 1865
 export CAP_MARGIN = 10

@@ -2,7 +2,7 @@ Pacaya-RPE integration notes
 ============================
 
 Pacaya-RPE is delivered as one hard block, ``pacaya_rpe``, of
-2,688.00 x 2,067.66 um (5,557,870 um2), an outline fixed at RTL freeze. Its
+2,591.04 x 1,984.50 um (5,141,919 um2), an outline fixed at RTL freeze. Its
 streams, descriptor port and status port are on the south edge, facing the DMA
 fabric.
 The AHB-Lite slave and the interrupt are on the west edge, and the scan ports
@@ -387,8 +387,8 @@ the status port's buffer).
 Scan
 ----
 
-The scan ports are ``scan_en``, ``test_mode``, ``scan_in[31:0]`` and
-``scan_out[31:0]``, for 32 chains.
+The scan ports are ``scan_en``, ``test_mode``, ``scan_in[27:0]`` and
+``scan_out[27:0]``, for 28 chains.
 
 .. list-table::
    :header-rows: 1
@@ -402,11 +402,11 @@ The scan ports are ``scan_en``, ``test_mode``, ``scan_in[31:0]`` and
    * - 11
      - ``hclk``
      - the top's logic
-   * - ``12+5k`` to ``16+5k``
+   * - ``12+4k`` to ``15+4k``
      - ``clk``
-     - slice ``u_slice<k>`` (chains 12 to 31 in all)
+     - slice ``u_slice<k>`` (chains 12 to 27 in all)
 
-Each chain holds at most 600 flops, and each slice chain holds 555. In shift
+Each chain holds at most 600 flops, and each slice chain at most 565. In shift
 mode ``scan_en`` and ``test_mode`` are high and both clocks run at 25 MHz.
 With ``test_mode`` high, ``rst_n`` drives the engine reset directly, so it
 must be held high while the chains shift. Both ``scan_en`` and ``test_mode``

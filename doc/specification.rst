@@ -517,7 +517,7 @@ Die
 ~~~
 
 The die is a rectangle about 1.3 times wider than tall, first estimated at
-2,500 x 1,920 um. It is fixed at 2,688.00 x 2,067.66 um (ratio 1.30), as
+2,500 x 1,920 um. It is fixed at 2,591.04 x 1,984.50 um (ratio 1.31), as
 derived in the comment of the top's floorplan settings
 (``flow/pacaya_rpe/config.mk``). The slices stand in two columns of two. The
 west column holds ``u_slice0`` (south) and ``u_slice1`` (north) in
@@ -550,21 +550,21 @@ descriptor port and the status port leave the block.
      - made of, as fixed
    * - width
      - 2,500
-     - 2,688.00
-     - two slice columns (2 x 1,115.04), the spine (438), about 10 at the
+     - 2,591.04
+     - two slice columns (2 x 1,066.56), the spine (438), about 10 at the
        west and east edges
    * - height
      - 1,920
-     - 2,067.66
-     - two slices (2 x 892.08), the channel between them (20, at most 40),
+     - 1,984.50
+     - two slices (2 x 850.50), the channel between them (20, at most 40),
        the south band (241), about 10 at the north and south edges
    * - spine
      - 300 x 1,775
-     - 438 x 1,804
+     - 438 x 1,721
      - rows between the slice columns
    * - south band
      - 2,460 x 145
-     - 2,668 x 241
+     - 2,571 x 241
      - rows below the slices across the core
 
 The top's area was first estimated from its flop count rather than its cell
@@ -590,7 +590,7 @@ Slice
 ~~~~~
 
 The slice master was first estimated at 1,080 x 870 um and is built at
-1,115.04 x 892.08 um (R02). Its four SRAMs stand in a column on the side away
+1,066.56 x 850.50 um (R17). Its four SRAMs stand in a column on the side away
 from its pins. From bottom to top the column is
 P_lo (MX, pins up), band A, Q_lo (R0, pins down), P_hi (MX, pins up), band B
 and Q_hi (R0, pins down). P and Q of the same byte lanes face each other across
@@ -635,10 +635,10 @@ Metal3 and Metal5.
 Slice utilization is the standard-cell area of the scan-replaced netlist over
 the core less the SRAMs and their halos, and it is 56% at the floorplan. The
 outline is set from the first synthesis by this rule and fixed at RTL freeze.
-As built, the scan-replaced netlist at ``OUT_DEPTH`` 12 has 307,058 um2 of
-standard cells over 548,394 um2 of core less the SRAMs and halos, which is
-56.0% at the floorplan (R02). The comment of the slice's floorplan settings
-(``flow/rpe_slice/config.mk``) derives the outline of 1,115.04 x 892.08 um
+As built, the scan-replaced netlist at ``OUT_DEPTH`` 8 has 258,719 um2 of
+standard cells over 461,364 um2 of core less the SRAMs and halos, which is
+56.1% at the floorplan (R17). The comment of the slice's floorplan settings
+(``flow/rpe_slice/config.mk``) derives the outline of 1,066.56 x 850.50 um
 from these figures and from the 1.3 ratio of the top.
 The floorplan check script ``scripts/checks/floorplan_check.py`` measures the
 utilization, halos, pin edges, macro orientations, channel widths, chains and
@@ -908,9 +908,9 @@ stays off the chains, and its faults are not covered.
 RTL freeze
 ----------
 
-The RTL is frozen at commit d05d71f. A later change to the RTL needs a reason
+The RTL is frozen at commit be81755, which sets the staging depth of 8. A later change to the RTL needs a reason
 from a report, a review or a failing test. The outline of the top is fixed at
-2,688.00 x 2,067.66 um (5,557,870 um2) in ``flow/pacaya_rpe/config.mk``,
+2,591.04 x 1,984.50 um (5,141,919 um2) in ``flow/pacaya_rpe/config.mk``,
 whose comment derives it from the slice outline at 56% utilization and the
 top's own cells (see `Die`_).
 

@@ -68,7 +68,7 @@ foreach inst $cone {
 set spine_west [expr {[[[$block findInst u_slice1] getBBox] xMax] / double($dbu)}]
 set spine_east [expr {[[[$block findInst u_slice3] getBBox] xMin] / double($dbu)}]
 set bottom [expr {[$core yMin] / double($dbu)}]
-set top [expr {[[[$block findInst u_slice0] getBBox] yMin] / double($dbu) - [lindex $::env(MACRO_PLACE_HALO) 1]}]
+set top [expr {[[[$block findInst u_slice0] getBBox] yMin] / double($dbu) - $::env(SPARE_HALO)}]
 set centre [expr {($spine_west + $spine_east) / 2 + 460}]
 set width [expr {2.0 * $area / ($top - $bottom)}]
 set region [odb::dbRegion_create $block egress_guard]

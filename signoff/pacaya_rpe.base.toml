@@ -47,7 +47,7 @@ sources.VSS = [
   ["TopMetal2", 13.08, 1621.34], ["TopMetal2", 2577.96, 1621.34], ["TopMetal2", 13.08, 1671.34], ["TopMetal2", 2577.96, 1671.34],
   ["TopMetal2", 13.08, 1721.34], ["TopMetal2", 2577.96, 1721.34], ["TopMetal2", 13.08, 1771.34], ["TopMetal2", 2577.96, 1771.34],
   ["TopMetal2", 13.08, 1821.34], ["TopMetal2", 2577.96, 1821.34], ["TopMetal2", 13.08, 1871.34], ["TopMetal2", 2577.96, 1871.34],
-  ["TopMetal2", 13.08, 1921.34], ["TopMetal2", 2577.96, 1921.34],
+  ["TopMetal2", 13.08, 1921.34], ["TopMetal2", 2577.96, 1921.34], ["TopMetal2", 13.08, 1971.34], ["TopMetal2", 2577.96, 1971.34],
 ]
 
 [[mode]]

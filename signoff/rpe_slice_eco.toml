@@ -13,11 +13,11 @@ keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the late change adds its cells in free sites and moves no signed-off cell, so the top keeps the slice's abstract"
 
 # the late change may add, remove, resize or move at most 2% as many instances as the signed-off
-# slice has logic cells (logic_cells of its sign-off, 13,935 at RTL freeze, so 278). that count is
+# slice has logic cells (logic_cells of its sign-off, 12,069 at RTL freeze, so 241). that count is
 # the synthesized netlist less its buffers, ties and SRAMs, and leaves out every cell the flow adds:
 # clock tree, repair buffers, ties, fill, taps, antenna diodes and spare islands. the spares are not
 # counted, which is the stricter reading, and the late change leaves every one of them unused
 [[goal]]
 figure = "eco_instances"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 278
+max = 241

@@ -323,7 +323,7 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 920 "$changed cells new, resized or moved, [dict size $touched] nets rerouted"
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
 # a round that changed nothing keeps its wiring
 if {$changed > 0} {

@@ -51,11 +51,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 # 5,560 pins on 4,423 shared tie cells (flow/common/ties.tcl, runs R08), and 26 tie-low cells
 # drive the constant outputs. the wide realigners and the slices' buses need that
 # at 55% of the rows or less to route, so 1,370,000 um2. the slices (1,066.56 x 850.50 um) stand
-# flush with the core's north, west and east edges, 20 um apart, inside 10 um edges. a 241 um south
-# band and a 438 um spine give 1,373,000 um2 of rows at a width of 1.3 times the height:
-# 2,591.04 x 1,984.50 um on the site and row grid.
-export DIE_AREA = 0 0 2591.04 1984.5
-export CORE_AREA = 10.08 11.34 2580.96 1973.16
+# flush with the core's north, west and east edges, 20 um apart, inside 10 um edges. a 438 um spine
+# and a 260 um south band give 1,422,000 um2 of rows at a width of 1.29 times the height:
+# 2,591.04 x 2,003.40 um on the site and row grid. at 241 um the band ran out of horizontal
+# tracks where the egress buses pass under u_slice2's west edge.
+export DIE_AREA = 0 0 2591.04 2003.4
+export CORE_AREA = 10.08 11.34 2580.96 1992.06
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(COMMON_FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
@@ -79,8 +80,8 @@ export SPARE_HALO = $(firstword $(MACRO_PLACE_HALO))
 # the two islands nearest the egress guard's fence stand beside it
 export SPARE_ISLANDS = 113 132 310 132 507 132 704 132 901 132 1098 132 1295 132 1492 132 \
   1600 132 1920 132 2083 132 2280 132 2477 132 \
-  1186 360 1404 360 1186 575 1404 575 1186 790 1404 790 1186 1005 1404 1005 \
-  1186 1220 1404 1220 1186 1435 1404 1435 1186 1650 1404 1650 1186 1865 1404 1865
+  1186 379 1404 379 1186 594 1404 594 1186 809 1404 809 1186 1024 1404 1024 \
+  1186 1239 1404 1239 1186 1454 1404 1454 1186 1669 1404 1669 1186 1884 1404 1884
 export CAP_MARGIN = 10
 export SLEW_MARGIN = 20
 TOP_CLK_CHAINS := $(shell sed -n 's/.*TOP_CLK_CHAINS = \([0-9]*\);/\1/p' $(PROJECT_DIR)/rtl/rpe_pkg.sv)

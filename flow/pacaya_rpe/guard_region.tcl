@@ -71,10 +71,17 @@ set bottom [expr {[$core yMin] / double($dbu)}]
 set top [expr {[[[$block findInst u_slice0] getBBox] yMin] / double($dbu) - $::env(SPARE_HALO)}]
 set centre [expr {($spine_west + $spine_east) / 2 + 460}]
 set width [expr {2.0 * $area / ($top - $bottom)}]
+
+# on the site and row grid, or the legaliser leaves cells across its edges
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+set x0 [expr {[$core xMin] + int(ceil((($centre - $width / 2) * $dbu - [$core xMin]) / $site_width)) * $site_width}]
+set x1 [expr {[$core xMin] + int(floor((($centre + $width / 2) * $dbu - [$core xMin]) / $site_width)) * $site_width}]
+set y1 [expr {[$core yMin] + int(floor(($top * $dbu - [$core yMin]) / $row_height)) * $row_height}]
 set region [odb::dbRegion_create $block egress_guard]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region [expr {round(($centre - $width / 2) * $dbu)}] [expr {round($bottom * $dbu)}] \
-  [expr {round(($centre + $width / 2) * $dbu)}] [expr {round($top * $dbu)}]
+odb::dbBox_create $region $x0 [$core yMin] $x1 $y1
 set group [odb::dbGroup_create $region egress_guard]
 foreach inst $cone {
   $group addInst $inst

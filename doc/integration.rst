@@ -2,7 +2,7 @@ Pacaya-RPE integration notes
 ============================
 
 Pacaya-RPE is delivered as one hard block, ``pacaya_rpe``, of
-2,591.04 x 1,984.50 um (5,141,919 um2), an outline fixed at RTL freeze. Its
+2,591.04 x 2,003.40 um (5,190,890 um2), an outline fixed at RTL freeze. Its
 streams, descriptor port and status port are on the south edge, facing the DMA
 fabric.
 The AHB-Lite slave and the interrupt are on the west edge, and the scan ports

@@ -517,7 +517,7 @@ Die
 ~~~
 
 The die is a rectangle about 1.3 times wider than tall, first estimated at
-2,500 x 1,920 um. It is fixed at 2,591.04 x 1,984.50 um (ratio 1.31), as
+2,500 x 1,920 um. It is fixed at 2,591.04 x 2,003.40 um (ratio 1.29), as
 derived in the comment of the top's floorplan settings
 (``flow/pacaya_rpe/config.mk``). The slices stand in two columns of two. The
 west column holds ``u_slice0`` (south) and ``u_slice1`` (north) in
@@ -555,16 +555,16 @@ descriptor port and the status port leave the block.
        west and east edges
    * - height
      - 1,920
-     - 1,984.50
+     - 2,003.40
      - two slices (2 x 850.50), the channel between them (20, at most 40),
-       the south band (241), about 10 at the north and south edges
+       the south band (260), about 10 at the north and south edges
    * - spine
      - 300 x 1,775
      - 438 x 1,721
      - rows between the slice columns
    * - south band
      - 2,460 x 145
-     - 2,571 x 241
+     - 2,571 x 260
      - rows below the slices across the core
 
 The top's area was first estimated from its flop count rather than its cell
@@ -583,8 +583,11 @@ pins high, the reset pins of the 5,559 flops without a reset and the input of
 the reset synchronizer, each cell shared by up to eight pins within a 12 um
 square, and 26 drive the constant outputs low. The wide realigners and the slices'
 buses need these cells at 55% of the rows or less to route, so the spine and
-the south band were widened to 438 um and 241 um. The top's floorplan
-settings derive the outline from these figures in their comment.
+the south band were widened to 438 um and 241 um. With the smaller slices of
+the planned staging depth, a 241 um band ran out of horizontal tracks where
+the egress buses pass under the west edge of ``u_slice2`` (R17), so the band
+is 260 um. The top's floorplan settings derive the outline from these figures
+in their comment.
 
 Slice
 ~~~~~
@@ -910,7 +913,7 @@ RTL freeze
 
 The RTL is frozen at commit be81755, which sets the staging depth of 8. A later change to the RTL needs a reason
 from a report, a review or a failing test. The outline of the top is fixed at
-2,591.04 x 1,984.50 um (5,141,919 um2) in ``flow/pacaya_rpe/config.mk``,
+2,591.04 x 2,003.40 um (5,190,890 um2) in ``flow/pacaya_rpe/config.mk``,
 whose comment derives it from the slice outline at 56% utilization and the
 top's own cells (see `Die`_).
 

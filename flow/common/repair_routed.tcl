@@ -323,7 +323,12 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 920 "$changed cells new, resized or moved, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
+# a late change may leave a few gcells over capacity for the detailed router to settle
+if {[info exists ::env(REPAIR_ALLOW_CONGESTION)]} {
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
+} else {
+  global_route -end_incremental -congestion_report_file $out/congestion.rpt
+}
 
 # a round that changed nothing keeps its wiring
 if {$changed > 0} {

@@ -13,8 +13,10 @@ make -j1 --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/rpe_slic
   WORK_HOME="$synth_work" SLICE_RTL_DIR="$patched/rtl" NUM_CORES="$threads" synth
 
 # only the new cells move. the second round resizes what the first one's extraction shows short,
-# and the margins stay small, so that repair touches little beyond the change
-REPAIR_START=repair REPAIR_ROUNDS="eco_1 eco" REPAIR_STUB_SLEW= REPAIR_SETUP_MARGIN=0.05 REPAIR_HOLD_MARGIN=0 \
+# and the margins stay small, so that repair touches little beyond the change. on the depth-8
+# slice the incremental global route ends a few gcells over capacity (GRT-0232 without leave),
+# which the detailed router then settles
+REPAIR_ALLOW_CONGESTION=1 REPAIR_START=repair REPAIR_ROUNDS="eco_1 eco" REPAIR_STUB_SLEW= REPAIR_SETUP_MARGIN=0.05 REPAIR_HOLD_MARGIN=0 \
   REPAIR_PATCH_TCL="$root/flow/rpe_slice/eco.tcl" \
   REPAIR_NETLIST="$synth_work/results/ihp-sg13g2/rpe_slice/base/1_2_yosys.v" \
   THREADS="$threads" "$root/flow/common/repair_routed.sh" rpe_slice "$work"

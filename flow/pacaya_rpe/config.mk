@@ -71,15 +71,13 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.6
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
-export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/guard_region.tcl
 export PRE_RESIZE_TCL = $(COMMON_FLOW_DIR)/ties.tcl
 # spare islands (specification, Spare cells): thirteen along the south band, beside the AHB
 # registers, the status path and the egress, and two columns of eight up the spine
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/spares.tcl
 export SPARE_HALO = $(firstword $(MACRO_PLACE_HALO))
-# the two islands nearest the egress guard's fence stand beside it
 export SPARE_ISLANDS = 113 132 310 132 507 132 704 132 901 132 1098 132 1295 132 1492 132 \
-  1600 132 1920 132 2083 132 2280 132 2477 132 \
+  1689 132 1886 132 2083 132 2280 132 2477 132 \
   1186 379 1404 379 1186 594 1404 594 1186 809 1404 809 1186 1024 1404 1024 \
   1186 1239 1404 1239 1186 1454 1404 1454 1186 1669 1404 1669 1186 1884 1404 1884
 export CAP_MARGIN = 10

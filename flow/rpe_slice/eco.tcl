@@ -8,6 +8,7 @@
 # scan inputs.
 set ::eco_block [ord::get_db_block]
 set ::eco_count 0
+set ::eco_nets [dict create]
 
 proc eco_net {block name} {
   set net [$::eco_block findNet $name]
@@ -23,6 +24,7 @@ proc eco_cell {master inputs location} {
   incr ::eco_count
   foreach {pin net} $inputs {
     [$inst findITerm $pin] connect $net
+    dict set ::eco_nets [$net getName] $net
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -42,6 +44,8 @@ proc driver_location {net} {
   return [[$driver getInst] getLocation]
 }
 
+# the mean of the locations can fall over an SRAM when they lie in two bands, so a gate goes to
+# the one nearest that mean
 proc centre {locations} {
   set x 0
   set y 0
@@ -49,7 +53,17 @@ proc centre {locations} {
     set x [expr {$x + [lindex $location 0]}]
     set y [expr {$y + [lindex $location 1]}]
   }
-  return [list [expr {$x / [llength $locations]}] [expr {$y / [llength $locations]}]]
+  set x [expr {$x / [llength $locations]}]
+  set y [expr {$y / [llength $locations]}]
+  set best {}
+  foreach location $locations {
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$best eq {} || $distance < $best} {
+      set best $distance
+      set nearest $location
+    }
+  }
+  return $nearest
 }
 
 # or of 128 bits: nor4 and nand4 in the bands, nor4 where a band's gates meet, nand2 at the flag
@@ -105,4 +119,11 @@ set unwritten [$error_pin getNet]
 $error_pin disconnect
 set error_in [eco_cell sg13g2_or2_1 [list A $unwritten B $flag] $target]
 $error_pin connect $error_in
+
+# a register of one band can feed a gate in the other, since the placer put a few of them there.
+# such a net gets a buffer at the SRAM column's east end, as in the clock tree stage, since the
+# router cannot cross the SRAMs
+set ::mouth_nets [dict values $::eco_nets]
+set ::mouth_prefix verify_eco_mouth
+source [file join [file dirname [info script]] mouths.tcl]
 utl::info FLW 963 "verify flag: $::eco_count cells added"

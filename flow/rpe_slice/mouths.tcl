@@ -65,9 +65,12 @@ proc region_middle {region} {
   return [expr {($low + $high) / 2}]
 }
 
+# a later change can limit the pass to the nets it touched, with buffer names of its own
+set mouth_nets [expr {[info exists ::mouth_nets] ? $::mouth_nets : [$block getNets]}]
+set mouth_prefix [expr {[info exists ::mouth_prefix] ? $::mouth_prefix : "mouth_buffer"}]
 set split 0
 set added 0
-foreach net [$block getNets] {
+foreach net $mouth_nets {
   if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [string match sram_clock_* [$net getName]]} {
     continue
   }
@@ -92,7 +95,7 @@ foreach net [$block getNets] {
   incr split
   set clock [expr {[$net getSigType] eq "CLOCK"}]
   dict for {region pins} $loads {
-    set name mouth_buffer_$added
+    set name ${mouth_prefix}_$added
     incr added
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster [expr {$clock ? "sg13g2_buf_16" : "sg13g2_buf_8"}]] $name]
     set out [odb::dbNet_create $block ${name}_net]

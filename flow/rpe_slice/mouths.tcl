@@ -98,13 +98,13 @@ foreach net $mouth_nets {
     set name ${mouth_prefix}_$added
     incr added
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster [expr {$clock ? "sg13g2_buf_16" : "sg13g2_buf_8"}]] $name]
-    set out [odb::dbNet_create $block ${name}_net]
-    $out setSigType [$net getSigType]
+    set buffered [odb::dbNet_create $block ${name}_net]
+    $buffered setSigType [$net getSigType]
     [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $out
+    [$inst findITerm X] connect $buffered
     foreach iterm $pins {
       $iterm disconnect
-      $iterm connect $out
+      $iterm connect $buffered
     }
     $inst setLocation $mouth_x [region_middle $region]
     $inst setPlacementStatus PLACED

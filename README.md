@@ -17,6 +17,40 @@ The design is specified in `doc/specification.rst`, its ports and registers in
 
 ## Status
 
+The tree at this commit is not signed off. It sets the output staging buffer
+at the planned 8 entries (RTL freeze at commit be81755) and derives both
+outlines from that netlist: the slice is 1,066.56 x 850.50 um and the die
+2,591.04 x 2,003.40 um. It also holds the work of release 1.1 (below). In R17
+(`runs/index.rst`) `rpe_slice` signs off at this depth; the late change and
+the top are not yet closed on it.
+
+| configuration | `make signoff` | run |
+|---|---|---|
+| `rpe_slice` | SIGNOFF PASS, 29 passed | R17 |
+| `rpe_slice_eco` (after the late change) | ECO_README | R17 |
+| `pacaya_rpe` | not run; global route reached, +0.02 ns of setup at the flow's 0.05 ns margin, no overflow | R17 |
+| `pacaya_rpe_eco` | not run | |
+
+| target | specification | measured | run |
+|---|---|---|---|
+| cycles per sustained 8+2 unit | at most 600 | 590 | R17 |
+| drain latency, uncontended | at most 12 cycles | 11 | R17 |
+| slice utilization at floorplan | 56% | 56.1% | R17 |
+| slice setup / hold slack, all corners and modes | 0 or more | +0.206 / +0.023 ns | R17 |
+| slice IR drop | 1.5% | 0.29% | R17 |
+| slice DRC, LVS | clean | clean | R17 |
+| slice cells | about 15,000 (first estimate) | 13,142 synthesized, 18,129 placed | R17 |
+| late change: instances added, removed, resized or moved | at most 2% of 12,069 (241) | ECO_COUNT | R17 |
+
+Open for this tree: the late change on the new slice, the top before and
+after it, flat timing and the slice budgets in all four placements,
+`--release` on all four configurations, the `own-checks` target, a new
+`runs/signoff.csv` and new hand-off views. The figures of the integration
+notes (clock tree, antenna areas, power) are still those of R13, at a
+staging depth of 12.
+
+### Release 1.0
+
 Release 1.0 is the design made by the flow at commit d9a55f0; the commits
 after it add records only. R13 (`runs/index.rst`) built it with one `make
 -j3 signoff THREADS=8` on a fresh clone of commit 1ee8a3d with an empty build
@@ -30,7 +64,7 @@ as in R10 (the slice) and R12 (the top). Every figure below names its run.
 | `pacaya_rpe` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | R13 |
 | `pacaya_rpe_eco` (closed again after the late change) | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 32 passed | R13 |
 
-The design is signed off at both levels, before and after the late change:
+Release 1.0 is signed off at both levels, before and after the late change:
 all four configurations pass `signoff run` and `signoff run --release` in
 R13. Every own check of R13 passes (the lines of `scripts/own_checks.txt`,
 each run by hand in its build folder as soon as its inputs existed; the
@@ -40,8 +74,8 @@ every slice budget holding in the four placements, before and after the late
 change, the scan flush of every chain, the four-state reset check, the DC
 current density, the floorplan checks and the strict antenna check. The one
 row of `signoff/pending` is a locked limit that is looser than the
-specification (planned cell counts), with its figures. RTL freeze is at
-commit d05d71f, and the late change is the patch in `eco/`.
+specification (planned cell counts), with its figures. Its RTL freeze was
+commit d05d71f, at a staging depth of 12, and the late change is the patch in `eco/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -77,18 +111,16 @@ Release 1.1 adds spare-cell islands at both levels (specification, Spare
 cells), a data transition limit of 1.25 ns in both levels' SDC, and antenna
 areas on every pin of both abstracts. It also adds the flat clock-tree and
 electrical-margin reports. It is not signed off. Its first full run, R15
-(`runs/index.rst`, commit e2dc782), signed off `rpe_slice` and
-`rpe_slice_eco`. The top had not finished its repair stage when the run
-ended. Open items:
+(commit e2dc782, at a staging depth of 12), signed off `rpe_slice` and
+`rpe_slice_eco`, and R16 repeated the slice figure for figure. Release 1.1
+is to be built at the staging depth of 8, in the one run that the open items
+of this tree need (see Status). For release 1.1 that run must also give the
+top's transition histogram and ten worst setup paths and the flat clock-tree
+figures.
 
-- the top's sign-off, before and after the late change;
-- `--release` on all four configurations;
-- a complete `make own-checks`;
-- the top's slew and clock figures.
-
-The spare check fails on R15's slice after the late change, because the
-repair stage dropped `dont_touch` from the spares. The stage is now fixed, but
-no run has tested the fix yet.
+The spare check failed on R15's slice after the late change, because the
+repair stage dropped `dont_touch` from the spares. The stage is fixed;
+SPARE_README
 
 The top's rtl check does not prove 6 of its compare points:
 `u_ctx.g_entry[0..3].op[3]` and `u_egress.entry_op[0..1][3]`. It covers them

@@ -27,7 +27,7 @@ the top are not yet closed on it.
 | configuration | `make signoff` | run |
 |---|---|---|
 | `rpe_slice` | SIGNOFF PASS, 29 passed | R17 |
-| `rpe_slice_eco` (after the late change) | ECO_README | R17 |
+| `rpe_slice_eco` (after the late change) | not run; the late change does not yet route on the new slice | R17 |
 | `pacaya_rpe` | not run; global route reached, +0.02 ns of setup at the flow's 0.05 ns margin, no overflow | R17 |
 | `pacaya_rpe_eco` | not run | |
 
@@ -40,7 +40,7 @@ the top are not yet closed on it.
 | slice IR drop | 1.5% | 0.29% | R17 |
 | slice DRC, LVS | clean | clean | R17 |
 | slice cells | about 15,000 (first estimate) | 13,142 synthesized, 18,129 placed | R17 |
-| late change: instances added, removed, resized or moved | at most 2% of 12,069 (241) | ECO_COUNT | R17 |
+| late change: instances added, removed, resized or moved | at most 2% of 12,069 (241) | 180 cells placed by the change (165 of its own, 15 column buffers), not yet routed to the end | R17 |
 
 Open for this tree: the late change on the new slice, the top before and
 after it, flat timing and the slice budgets in all four placements,
@@ -119,8 +119,8 @@ top's transition histogram and ten worst setup paths and the flat clock-tree
 figures.
 
 The spare check failed on R15's slice after the late change, because the
-repair stage dropped `dont_touch` from the spares. The stage is fixed;
-SPARE_README
+repair stage dropped `dont_touch` from the spares. The stage is fixed, but no
+run has yet taken the late change to the end and checked the spares after it.
 
 The top's rtl check does not prove 6 of its compare points:
 `u_ctx.g_entry[0..3].op[3]` and `u_egress.entry_op[0..1][3]`. It covers them

@@ -890,8 +890,11 @@ using a spare cuts a tie connection and adds wires, and no base layer changes.
 
 The islands are spread evenly over each level's standard-cell area. None is
 under the SRAM column, in the partial blockage beside the column's middle or
-among the free sites around ``drain_err`` that the late change takes. The
-islands nearest to ``drain_err`` have their centres 150 and 160 um from it.
+among the free sites around ``drain_err`` that the late change takes. At the
+staging depth of 8 the placer puts ``drain_err`` at the east end of the strip
+above the column (656, 779 um in R17), so the strip's islands stand at
+x 120, 300 and 480 um, the nearest about 180 um from it. R17's slice was laid out
+with the strip's third island at x 640 um, 36 um from ``drain_err``.
 The island centres are listed in each level's flow settings
 (``SPARE_ISLANDS``). Detailed placement spreads an island over up to 40 um
 around its centre, and the island then keeps its sites (status ``FIRM``).

@@ -61,11 +61,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(COMMON_FLOW_DIR)/ties.tcl
 # spare islands (specification, Spare cells): eight in the logic column, two in each band and three
 # in the strip above the column. the sites around drain_err and the partial blockage stay free for
-# the late change
+# the late change. at depth 8 drain_err lies at the strip's east end (656, 779 um in run R17), so
+# the strip's islands keep to its west part
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/spares.tcl
 export SPARE_HALO = $(firstword $(MACRO_PLACE_HALO))
 export SPARE_ISLANDS = 802 115 977 115 802 335 977 335 802 555 977 555 802 730 977 790 \
-  175 191 530 191 175 577 530 577 120 811 330 811 640 811
+  175 191 530 191 175 577 530 577 120 811 300 811 480 811
 export CAP_MARGIN = 10
 export SCAN_MAX_LENGTH = 600
 export IO_PLACER_H = Metal3 Metal5

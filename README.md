@@ -22,7 +22,8 @@ at the planned 8 entries (RTL freeze at commit be81755) and derives both
 outlines from that netlist: the slice is 1,066.56 x 850.50 um and the die
 2,591.04 x 2,003.40 um. It also holds the work of release 1.1 (below). In R17
 (`runs/index.rst`) `rpe_slice` signs off at this depth; the late change and
-the top are not yet closed on it.
+the top are not yet closed on it. Since R17 one spare island of the slice has
+moved away from `drain_err`, so the slice must be laid out again.
 
 | configuration | `make signoff` | run |
 |---|---|---|

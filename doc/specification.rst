@@ -893,8 +893,10 @@ under the SRAM column, in the partial blockage beside the column's middle or
 among the free sites around ``drain_err`` that the late change takes. At the
 staging depth of 8 the placer puts ``drain_err`` at the east end of the strip
 above the column (656, 779 um in R17), so the strip's islands stand at
-x 120, 300 and 480 um, the nearest about 180 um from it. R17's slice was laid out
-with the strip's third island at x 640 um, 36 um from ``drain_err``.
+x 120, 300 and 480 um. Placed with these islands, the slice has ``drain_err``
+at (653, 782) um and the nearest island centres 158 and 175 um from it
+(placement only, R17). R17's routed slice had the strip's third island at
+x 640 um, 36 um from ``drain_err``.
 The island centres are listed in each level's flow settings
 (``SPARE_ISLANDS``). Detailed placement spreads an island over up to 40 um
 around its centre, and the island then keeps its sites (status ``FIRM``).

@@ -323,6 +323,46 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 920 "$changed cells new, resized or moved, [dict size $touched] nets rerouted"
+# guides written again without their over-capacity mark, with the count of marked guides logged
+proc unmark_congested_guides {block {write 1}} {
+  set marked 0
+  set nets 0
+  foreach net [$block getNets] {
+    set guides [$net getGuides]
+    set congested 0
+    foreach guide $guides {
+      if {[$guide isCongested]} {
+        incr congested
+      }
+    }
+    if {$congested == 0} {
+      continue
+    }
+    incr marked $congested
+    incr nets
+    if {!$write} {
+      continue
+    }
+    set saved {}
+    foreach guide $guides {
+      lappend saved [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isJumper] \
+        [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    foreach item $saved {
+      lassign $item layer via_layer box jumper to_term
+      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $to_term
+    }
+  }
+  if {$write} {
+    utl::info FLW 928 "$marked guides of $nets nets marked over capacity, written again unmarked"
+  } else {
+    utl::info FLW 929 "$marked guides of $nets nets marked over capacity"
+  }
+}
+
 # a late change may leave a few gcells over capacity for the detailed router to settle
 if {[info exists ::env(REPAIR_ALLOW_CONGESTION)]} {
   global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
@@ -332,11 +372,21 @@ if {[info exists ::env(REPAIR_ALLOW_CONGESTION)]} {
 
 # a round that changed nothing keeps its wiring
 if {$changed > 0} {
+  if {[info exists ::env(REPAIR_ALLOW_CONGESTION)]} {
+    unmark_congested_guides $block 0
+  }
   detailed_route -output_drc $out/eco_route_drc.rpt -verbose 1
 
   # antennas of the rerouted nets, which can come back after each new route
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
+    # the diodes' reroute keeps the over-capacity marks of the late change's incremental route on
+    # the guides, and the detailed router refuses marked guides of the few nets that it then
+    # routes (DRT-0352), though it routed the same guides clean before. the marks are taken off;
+    # the router's violation count and sign-off's DRC judge the wiring
+    if {[info exists ::env(REPAIR_ALLOW_CONGESTION)]} {
+      unmark_congested_guides $block
+    }
     detailed_route -output_drc $out/eco_route_drc.rpt -verbose 1
   }
 }

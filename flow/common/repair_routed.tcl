@@ -52,6 +52,37 @@ if {[info exists ::env(REPAIR_PATCH_TCL)]} {
   foreach net $kept_nets {
     $net setDoNotTouch 1
   }
+  set names [open $out/signed_off.txt w]
+  puts $names [list [lmap inst $held_insts {$inst getName}] [array names before] [lmap net $kept_nets {$net getName}]]
+  close $names
+} elseif {[file exists $results/signed_off.txt]} {
+  # a later round of an ECO holds the cells and nets that the ECO found, as the first one does, so
+  # that its resizing keeps to the ECO's own cells
+  file copy -force $results/signed_off.txt $out/signed_off.txt
+  set names [open $results/signed_off.txt]
+  lassign [read $names] held_names found_insts found_nets
+  close $names
+  set held_insts {}
+  foreach name $held_names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend held_insts $inst
+    }
+  }
+  foreach name $found_insts {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 1
+    }
+  }
+  set kept_nets {}
+  foreach name $found_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+      lappend kept_nets $net
+    }
+  }
 }
 
 # clock sinks far from their tree buffer

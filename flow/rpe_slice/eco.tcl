@@ -126,4 +126,81 @@ $error_pin connect $error_in
 set ::mouth_nets [dict values $::eco_nets]
 set ::mouth_prefix verify_eco_mouth
 source [file join [file dirname [info script]] mouths.tcl]
+
+# a net whose new loads lie far from its driver gets a buffer beside the driver, which drives only
+# those loads, so that the signed-off pins keep their slew and their load. on the depth-8 slice,
+# without it, registers that the change reached 600 to 1,000 um away (those of bit 38 and the
+# select, drain and mode registers, run R18) had up to 1.74 ns of slew against 1.25, and
+# c2_use_last a fanout of 9 against 8. where the driver would pass its fanout limit, the buffer
+# also takes the signed-off load with the most setup slack. the change's own weak gates get such a
+# buffer from a shorter distance
+proc eco_far_loads {net driver} {
+  lassign [$driver getAvgXY] found x0 y0
+  set far 0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match verify_eco* [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+      lassign [$iterm getAvgXY] found x y
+      set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+    }
+  }
+  return [list $far $loads]
+}
+
+set dbu [$::eco_block getDbUnitsPerMicron]
+set taps 0
+foreach net [$::eco_block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set master [[$driver_inst getMaster] getName]
+  set own [string match verify_eco* [$net getName]]
+  if {$own && [string match sg13g2_buf_* $master]} {
+    continue
+  }
+  lassign [eco_far_loads $net $driver] far loads
+  if {[llength $loads] == 0 || $far < ($own ? 120 : 300) * $dbu} {
+    continue
+  }
+  set inst [odb::dbInst_create $::eco_block [[ord::get_db] findMaster sg13g2_buf_8] verify_eco_tap_$taps]
+  set tapped [odb::dbNet_create $::eco_block verify_eco_tap_${taps}_net]
+  incr taps
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $tapped
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tapped
+  }
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && [$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+      lappend others $iterm
+    }
+  }
+  if {!$own && [llength $others] > 7} {
+    set best {}
+    foreach iterm $others {
+      set slack [get_property [sta::find_pin [$iterm getName /]] slack_max]
+      if {$best eq {} || $slack > $best_slack} {
+        set best $iterm
+        set best_slack $slack
+      }
+    }
+    $best disconnect
+    $best connect $tapped
+  }
+  lassign [$driver getAvgXY] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 964 "$taps nets with far loads buffered beside their drivers"
 utl::info FLW 963 "verify flag: $::eco_count cells added"

@@ -663,65 +663,73 @@ Late change
 The late change flags a nonzero word of a verify drain on the slice's
 ``res_err``. It was made by ``flow/rpe_slice/eco.sh`` on the routed, signed-off
 slice database, in two rounds: the first adds the detector and routes it with
-every signed-off cell and net held, and the second resizes what the first
-one's extraction shows short. Outline, pins, placement and clock tree of the
-slice are unchanged (the sign-off's frozen check), so the slice's abstract is
-the same and the top was closed again with the new timing views only. The
-RTL change is one line in ``rpe_slice.sv``, kept in ``eco/rtl.patch``, and
-the layout is equivalent to the patched RTL.
+every signed-off cell and net held, and the second, with the same cells and
+nets held, resizes the change's own cells where the first one's extraction
+shows them short. Outline, pins, placement and clock tree of the slice are
+unchanged (the sign-off's frozen check), so the slice's abstract is the same
+and the top was closed again with the new timing views only. The RTL change
+is one line in ``rpe_slice.sv``, kept in ``eco/rtl.patch``, and the layout is
+equivalent to the patched RTL.
 
-.. list-table:: Instances changed by the late change (runs R08, the same in R10 and R13)
+.. list-table:: Instances changed by the late change (run R18)
    :header-rows: 1
 
    * - class
      - count
    * - added: detector (NOR4, NAND4, NOR4 and NAND2 trees, buffers, gating)
      - 165
-   * - added: buffer beside an SRAM output whose wire the reroute lengthened
-     - 1
+   * - added: buffer at the SRAM column's east end for a net between the bands
+     - 16
+   * - added: buffer beside a driver whose new loads lie far from it
+     - 33
    * - resized
-     - 1
+     - 0
    * - removed
      - 0
    * - moved
      - 0
-   * - total, against 2% of the slice's 13,935 logic cells (278)
-     - 167
+   * - total, against 2% of the slice's 12,069 logic cells (241)
+     - 214
 
-The top was closed again with one round that only resizes, on the slice's
-new views and GDS. That round also pads slice inputs to their minimum budget
-against the new views: it gave seven inputs a delay cell and resized one
-cell, and rerouted 16 nets. Its setup slack stayed at +0.115 ns and hold at
-+0.045 ns, and its power on the workload went from 324.0 mW to 325.6 mW
-(runs R12, the same in R13).
+The top is closed again with one round that only resizes, on the slice's new
+views and GDS. That round also pads slice inputs to their minimum budget
+against the new views.
 
-.. list-table:: The slice before and after the late change (runs R08, the same in R10 and R13; slow corner for setup, fast for hold)
+.. list-table:: The slice before and after the late change (run R18; slow corner for setup, fast for hold)
    :header-rows: 1
 
    * - figure
      - as signed off
      - after the late change
    * - setup slack (ns)
-     - +0.119
-     - +0.097
+     - +0.170
+     - +0.001
    * - hold slack (ns)
-     - +0.080
-     - +0.080
+     - +0.040
+     - +0.031
    * - static IR drop
-     - 0.21%
-     - 0.21%
+     - 0.25%
+     - 0.25%
    * - power on the workload (mW)
-     - 60.0
-     - 60.4
+     - 58.3
+     - 58.9
    * - placed cells
-     - 20,476
-     - 20,643
+     - 18,128
+     - 18,350
    * - cell area (um2)
-     - 383,261
-     - 386,268
+     - 327,100
+     - 331,284
    * - DRC, LVS
      - clean
      - clean
+
+The late change leaves the slice 0.001 ns of setup slack, on the path from
+``c2_use_last`` to ``drain_out0[20]``, which had +0.247 ns as signed off
+(R18). The change hangs its buffer on ``c2_use_last``, and its reroute raised
+the capacitance of nets along that path by up to 9 fF; the launch clock also
+arrives 0.032 ns later (the flow's timing of both R18 databases at the slow
+corner). A later change near the C2 registers has no setup margin left on
+that path.
 
 Power
 -----
@@ -737,7 +745,7 @@ signals should be routed over it.
 
 The straps are 50 um apart, VSS at y = 21.34 + 50k um and VDD at
 y = 46.34 + 50k um, and their ends lie at x = 13.08 um on the west edge and
-x = 2,674.92 um on the east edge. Fed there, the static drop on the workload
+x = 2,577.96 um on the east edge. Fed there, the static drop on the workload
 (runs R12 and R13) is 0.64% in the top and 0.21% in each slice (R10 and R13), 0.85% together
 against 3%, and the worst DC current of any grid segment is 0.514 of the
 LEF limit in the top and 0.429 in the slice (0.426 after the late change).

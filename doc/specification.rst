@@ -50,13 +50,13 @@ Units
      - level
      - contents
      - first estimate (cells)
-     - synthesis (cells, R08)
+     - synthesis (cells; top R08, slice R18)
    * - ``rpe_slice`` (``u_slice0`` to ``u_slice3``)
      - slice
      - pipeline, forwarding, written bitmap, rebuild multiply, staging
        buffer, four SRAMs
      - 15,000 each
-     - 15,136 each
+     - 13,142 each
    * - ``rpe_ingress`` (``u_ingress``)
      - top
      - eight strip contexts, tuple removal, repacking, guard and tag checks,
@@ -95,9 +95,9 @@ Units
 
 The first estimate was 17,000 cells for the top's own logic and about 77,000
 for the block. Synthesis gives 38,974 cells for the top's own logic, 11,175 of
-them buffers that the flow removes at the floorplan, and 15,136 for each
-slice. The plan is corrected to these counts: the top's own logic is planned
-at 39,000 cells and the block at about 100,000 before placement. The routed
+them buffers that the flow removes at the floorplan, and 13,142 for each
+slice (12,069 logic cells). The plan is corrected to these counts: the top's own logic is planned
+at 39,000 cells and the block at about 92,000 before placement. The routed
 counts, with the clock trees, repair buffers and tie cells that the flow
 adds, are given in `Die`_. No function was cut to meet the first estimate,
 and no logic was added to reach a size. The counts are taken by
@@ -892,11 +892,9 @@ The islands are spread evenly over each level's standard-cell area. None is
 under the SRAM column, in the partial blockage beside the column's middle or
 among the free sites around ``drain_err`` that the late change takes. At the
 staging depth of 8 the placer puts ``drain_err`` at the east end of the strip
-above the column (656, 779 um in R17), so the strip's islands stand at
-x 120, 300 and 480 um. Placed with these islands, the slice has ``drain_err``
-at (653, 782) um and the nearest island centres 158 and 175 um from it
-(placement only, R17). R17's routed slice had the strip's third island at
-x 640 um, 36 um from ``drain_err``.
+above the column, so the strip's islands stand at x 120, 300 and 480 um. In
+the routed slice ``drain_err`` stands at (652.8, 782.5) um, and the nearest
+island centres are 158 and 175 um from it (R18).
 The island centres are listed in each level's flow settings
 (``SPARE_ISLANDS``). Detailed placement spreads an island over up to 40 um
 around its centre, and the island then keeps its sites (status ``FIRM``).
@@ -948,13 +946,14 @@ the three 128-bit trees is a level of strong NOR4 and a level of NAND4 with a
 buffer beside its registers in the bands, a NOR4 with a buffer for each band
 and a NAND2. The gating by the select, the drain type and ``c2_unwritten``
 stands beside ``drain_err``, which was placed with the C2 registers above the
-SRAM column. The rows kept free beside the column's middle turned out 685 um
-from there and are not used. The detector is 165 cells, and the repair on the
-routed layout added a buffer beside one SRAM output whose wire the reroute
-lengthened and resized one cell, 167 instances against the limit of 2% of the
-slice's 13,935 logic cells (278, R08). Outline and pins are unchanged, and only the pin
-``drain_err/D`` changes its net, since the register nets also feed scan
-inputs. The top is then closed again with the changed slice's views.
+SRAM column. The detector is 165 cells. A net that the change extends from
+one band to the other gets a buffer at the SRAM column's east end (16), and a
+net whose new loads lie 300 um or more from its driver (120 um for the
+detector's own gates) gets a buffer beside the driver that drives only those
+loads (33). That is 214 instances against the limit of 2% of the slice's
+12,069 logic cells (241, R18), none of them resized or moved. Outline and
+pins are unchanged, and only the pin ``drain_err/D`` changes its net, since
+the register nets also feed scan inputs. The top is then closed again with the changed slice's views.
 
 After the change, ``res_err`` of a verify drain also reports a word whose P
 or Q is nonzero, in the status word and in ``RESULT_ERRORS``. A verify drain

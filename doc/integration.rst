@@ -131,7 +131,11 @@ its register root, and reaches no slice.
 
 The figures below come from ``scripts/reports/clock_tree.py``, which times
 both levels flat, with their sign-off netlists and parasitics, in the
-functional mode (run R13, as signed off). A latency is counted from the clock
+functional mode (run R13, as signed off). R13 is the design at a staging
+depth of 12, with a slice of 2,775 registers on a 1,115.04 x 892.08 um
+outline; the same report on the depth-8 databases of R18 is not yet written
+into this section or into the clock power and antenna tables below, so their
+figures are not those of the current outline. A latency is counted from the clock
 pin to a register's clock pin, midway between its early and late arrival as
 the sign-off counts it. The top's mean at the slow corner is the 3.77 ns of
 its own sign-off, while that sign-off's skew of 0.876 ns and the slice's

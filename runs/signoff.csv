@@ -37,32 +37,32 @@ rpe_slice,bench_drain_latency,11
 rpe_slice,bench_rebuild_unit_cycles,593
 rpe_slice,bench_unit_cycles,590
 rpe_slice,bench_verify_unit_cycles,723
-rpe_slice,cell_area_um2,383261
-rpe_slice,core_area_um2,982029
-rpe_slice,die_area_um2,994705
+rpe_slice,cell_area_um2,327100
+rpe_slice,core_area_um2,895000
+rpe_slice,die_area_um2,907109
 rpe_slice,excepted_endpoints,0
 rpe_slice,exceptions,4
-rpe_slice,hold_slack_ns,0.079504
+rpe_slice,hold_slack_ns,0.040145
 rpe_slice,period_ns,7.5
-rpe_slice,power_mw,60.009
-rpe_slice,setup_slack_ns,0.119125
-rpe_slice,synth_cells,15136
-rpe_slice,timed_endpoints,12234
-rpe_slice,wire_length_um,1.18527e+06
+rpe_slice,power_mw,58.2714
+rpe_slice,setup_slack_ns,0.170188
+rpe_slice,synth_cells,13142
+rpe_slice,timed_endpoints,10238
+rpe_slice,wire_length_um,1.04178e+06
 rpe_slice_eco,bench_drain_latency,11
 rpe_slice_eco,bench_rebuild_unit_cycles,593
 rpe_slice_eco,bench_unit_cycles,590
 rpe_slice_eco,bench_verify_unit_cycles,723
-rpe_slice_eco,cell_area_um2,386268
-rpe_slice_eco,core_area_um2,982029
-rpe_slice_eco,die_area_um2,994705
-rpe_slice_eco,eco_instances,167
+rpe_slice_eco,cell_area_um2,331284
+rpe_slice_eco,core_area_um2,895000
+rpe_slice_eco,die_area_um2,907109
+rpe_slice_eco,eco_instances,214
 rpe_slice_eco,excepted_endpoints,0
 rpe_slice_eco,exceptions,4
-rpe_slice_eco,hold_slack_ns,0.079472
+rpe_slice_eco,hold_slack_ns,0.031162
 rpe_slice_eco,period_ns,7.5
-rpe_slice_eco,power_mw,60.4023
-rpe_slice_eco,setup_slack_ns,0.096795
-rpe_slice_eco,synth_cells,14942
-rpe_slice_eco,timed_endpoints,12234
-rpe_slice_eco,wire_length_um,1.22182e+06
+rpe_slice_eco,power_mw,58.8653
+rpe_slice_eco,setup_slack_ns,0.001044
+rpe_slice_eco,synth_cells,13199
+rpe_slice_eco,timed_endpoints,10238
+rpe_slice_eco,wire_length_um,1.09604e+06

@@ -17,38 +17,84 @@ The design is specified in `doc/specification.rst`, its ports and registers in
 
 ## Status
 
-The tree at this commit is not signed off. It sets the output staging buffer
-at the planned 8 entries (RTL freeze at commit be81755) and derives both
-outlines from that netlist: the slice is 1,066.56 x 850.50 um and the die
-2,591.04 x 2,003.40 um. It also holds the work of release 1.1 (below). In R17
-(`runs/index.rst`) `rpe_slice` signs off at this depth; the late change and
-the top are not yet closed on it. Since R17 one spare island of the slice has
-moved away from `drain_err`, so the slice must be laid out again.
+The tree at this commit is not signed off at the top. It is release 1.1 at
+the planned staging depth of 8 entries (RTL freeze at commit be81755). Both
+outlines are derived from that netlist by the specification's rules: the
+slice is 1,066.56 x 850.50 um and the die 2,591.04 x 2,003.40 um. Release 1.1
+adds spare-cell islands at both levels (specification, Spare cells), a data
+transition limit of 1.25 ns in both levels' SDC, antenna areas on every pin of
+both abstracts, and the flat clock-tree and electrical-margin reports.
 
-| configuration | `make signoff` | run |
-|---|---|---|
-| `rpe_slice` | SIGNOFF PASS, 29 passed | R17 |
-| `rpe_slice_eco` (after the late change) | not run; the late change does not yet route on the new slice | R17 |
-| `pacaya_rpe` | not run; global route reached, +0.02 ns of setup at the flow's 0.05 ns margin, no overflow | R17 |
-| `pacaya_rpe_eco` | not run | |
+R18 (`runs/index.rst`) is building it with `make -k -j3 signoff THREADS=8` on
+a fresh clone of commit 7db7b7b with an empty build folder. That make built
+and signed off the slice, and had routed the top and was in the top's repair
+stage when this record was written. The late change's scripts changed twice
+while it ran (commits 2ea7b19 and 50ef6c9, which act on the late change
+only), so the make's own late-change stage was stopped, and the slice's late
+change, its sign-offs and the own checks ran by hand in the same clone with
+the make's commands and the scripts of commit 50ef6c9. The tree at this
+commit has the same design and flow as that clone; the commits after 50ef6c9
+change documents and run records only. One uninterrupted `make signoff` of
+this tree from a clean checkout has not been run.
+
+| configuration | `signoff run --record` | `--release` | run |
+|---|---|---|---|
+| `rpe_slice` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | R18 |
+| `rpe_slice_eco` (after the late change) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | R18 |
+| `pacaya_rpe` | not yet run: the top's repair stage was still running when this record was written | not yet run | R18 |
+| `pacaya_rpe_eco` (closed again after the late change) | not yet run | not yet run | R18 |
+
+The own checks of R18 ran by hand in the clone, each line of
+`scripts/own_checks.txt` as soon as its inputs existed. The 16 lines of the
+slice, before and after the late change, pass: the four-state reset check
+(four lines, both levels, with and without the change), the scan flush of
+every chain, the DC current density (worst segment 0.482 of its limit, 0.515
+after the change), the floorplan checks (56.1%, four chains, the longest 565),
+the spare check, the strict antenna check (no item) and the electrical
+report. The 16 lines of the top (flat timing, clock tree, scan flush, current
+density, floorplan, spares, strict antennas and electrical report of the top,
+before and after the late change) wait for the top's sign-offs and have not
+run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cycles per sustained 8+2 unit | at most 600 | 590 | R17 |
-| drain latency, uncontended | at most 12 cycles | 11 | R17 |
-| slice utilization at floorplan | 56% | 56.1% | R17 |
-| slice setup / hold slack, all corners and modes | 0 or more | +0.206 / +0.023 ns | R17 |
-| slice IR drop | 1.5% | 0.29% | R17 |
-| slice DRC, LVS | clean | clean | R17 |
-| slice cells | about 15,000 (first estimate) | 13,142 synthesized, 18,129 placed | R17 |
-| late change: instances added, removed, resized or moved | at most 2% of 12,069 (241) | 180 cells placed by the change (165 of its own, 15 column buffers), not yet routed to the end | R17 |
+| cycles per sustained 8+2 unit | at most 600 | 590 | R18 |
+| drain latency, uncontended | at most 12 cycles | 11 | R18 |
+| throughput at OUT_DEPTH 4, 8, 12 | unchanged | 590, 590, 590 | R04 |
+| slice utilization at floorplan | 56% | 56.1% | R18 |
+| slice setup / hold slack, all corners and modes | 0 or more | +0.170 / +0.040 ns; after the late change +0.001 / +0.031 ns | R18 |
+| top setup / hold slack, all corners and modes | 0 or more | not yet measured in R18; the routed top of the make had +0.193 / +0.051 ns in the flow's timing after its first repair round | R18 |
+| flat setup / hold slack across both levels | 0 or more | not yet run | R18 |
+| slice port budgets in all four placements | hold | not yet run | R18 |
+| slice IR drop | 1.5% | 0.25%, 0.25% after the late change | R18 |
+| top IR drop | 1.5% | not yet measured | R18 |
+| slice DRC, LVS | clean | clean, before and after the late change | R18 |
+| top DRC, LVS, antennas | clean | not yet measured; the make's detailed route ended with 0 violations and no antenna violation | R18 |
+| late change: instances added, removed, resized or moved | at most 2% of 12,069 (241) | 214 added (165 of the detector, 16 at the SRAM column's end, 33 beside far drivers), none removed, resized or moved | R18 |
+| die outline, ratio about 1.3 | fixed at RTL freeze | 2,591.04 x 2,003.40 um, 1.29; slice 1,066.56 x 850.50 um | R17, R18 |
+| channels between stacked slices | at most 40 um | 20 um by the floorplan settings; the check of R18's top has not run | R18 |
+| slice cells | about 15,000 (first estimate) | 13,142 synthesized, 18,128 placed | R18 |
+| top's own cells | 17,000 (first estimate), 39,000 (corrected plan) | 38,974 synthesized (R08; the top's RTL is unchanged); routed count not yet measured | R18 |
+| line and branch coverage | 90% | 100% and 100% (slice), 100% and 99.4% (R13; the top's RTL is unchanged) (top) | R18 |
 
-Open for this tree: the late change on the new slice, the top before and
-after it, flat timing and the slice budgets in all four placements,
-`--release` on all four configurations, the `own-checks` target, a new
-`runs/signoff.csv` and new hand-off views. The figures of the integration
-notes (clock tree, antenna areas, power) are still those of R13, at a
-staging depth of 12.
+The late change leaves the slice 0.001 ns of setup slack, on the path from
+`c2_use_last` to `drain_out0[20]`, which had +0.247 ns as signed off
+(integration notes, Late change). It passes, but a later change near the C2
+registers has no setup margin left there.
+
+The hand-off views of both levels, as signed off and after the late change,
+are written by `make handoff` (GDS, LEF, Liberty at the slow, typical and
+fast corners, netlist, SPEF and the SDC of each mode) from the databases of
+the last `make signoff`. They have not yet been built from R18's databases.
+`runs/signoff.csv` holds the figures of R18's sign-offs of `rpe_slice` and
+`rpe_slice_eco` (`--record`); its rows of `pacaya_rpe` and `pacaya_rpe_eco`
+are still those of R13.
+
+The top's rtl check does not prove 6 of its compare points:
+`u_ctx.g_entry[0..3].op[3]` and `u_egress.entry_op[0..1][3]`. It covers them
+with random cycles only. These registers have no reset and take a constant only
+from their first load, so induction does not close on them (specification,
+Descriptors and units).
 
 ### Release 1.0
 
@@ -99,35 +145,9 @@ commit d05d71f, at a staging depth of 12, and the late change is the patch in `e
 | top's own cells | 17,000 (first estimate), 39,000 (corrected plan) | 38,974 synthesized, 44,563 routed | R08 |
 | line and branch coverage | 90% | 100% and 100% (slice), 100% and 99.4% (top) | R13 |
 
-The hand-off views of both levels, as signed off and after the late change,
-are written by `make handoff` (GDS, LEF, Liberty at the slow, typical and
-fast corners, netlist, SPEF and the SDC of each mode) from the databases of
-the last `make signoff`; for release 1.0 they were built from R13's
-databases. `runs/signoff.csv` holds the figures of R13's four sign-offs
-(`--record`).
-
-### Release 1.1 (in progress)
-
-Release 1.1 adds spare-cell islands at both levels (specification, Spare
-cells), a data transition limit of 1.25 ns in both levels' SDC, and antenna
-areas on every pin of both abstracts. It also adds the flat clock-tree and
-electrical-margin reports. It is not signed off. Its first full run, R15
-(commit e2dc782, at a staging depth of 12), signed off `rpe_slice` and
-`rpe_slice_eco`, and R16 repeated the slice figure for figure. Release 1.1
-is to be built at the staging depth of 8, in the one run that the open items
-of this tree need (see Status). For release 1.1 that run must also give the
-top's transition histogram and ten worst setup paths and the flat clock-tree
-figures.
-
-The spare check failed on R15's slice after the late change, because the
-repair stage dropped `dont_touch` from the spares. The stage is fixed, but no
-run has yet taken the late change to the end and checked the spares after it.
-
-The top's rtl check does not prove 6 of its compare points:
-`u_ctx.g_entry[0..3].op[3]` and `u_egress.entry_op[0..1][3]`. It covers them
-with random cycles only. These registers have no reset and take a constant only
-from their first load, so induction does not close on them (specification,
-Descriptors and units).
+For release 1.0 the hand-off views were built from R13's databases, and
+`runs/signoff.csv` at commit 5ffb370 holds the figures of R13's four
+sign-offs.
 
 Release 1.0 can still be rebuilt: check out commit 5ffb370, whose design is
 that of d9a55f0, and run `make -j3 signoff THREADS=8`.
@@ -190,7 +210,7 @@ top-place`, `make throughput`, `make cases`.
 
 The draws of `signoff run --only mutants` on the committed RTL leave these
 survivors (top: 28 of 30 caught, 18 of 20 in control logic; slice: 30 of 30
-and 17 of 20; slice with the late change: 30 of 30 and 17 of 20; runs R17).
+and 17 of 20; slice with the late change: 30 of 30 and 17 of 20; runs R17, and the same survivors of both slices in R18).
 No mutant of the late change's own logic survived. Each changes no behaviour at the ports, for the reason given,
 so no test can catch it.
 

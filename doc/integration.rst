@@ -103,8 +103,8 @@ Clock tree
 built with clusters of eight sinks and a buffer at least every 100 um. The
 first reaches the four slice clock pins and the top's 33 clock gates. The
 tree builder counts each slice pin as a sink with the insertion delay of the
-slice's slow Liberty view (``max_clock_tree_path``, 1.764 ns in R13, which
-is the slice's latest register), and ``flow/pacaya_rpe/slice_clocks.tcl``
+slice's slow Liberty view (``max_clock_tree_path``, which is the slice's
+latest register), and ``flow/pacaya_rpe/slice_clocks.tcl``
 then puts a short chain of buffers in front of each slice pin that arrives
 early. The second tree clocks the top's 4,835 ungated registers. Its root,
 ``clkbuf_regs_0_clk``, is placed behind fifteen ``sg13g2_buf_16`` in series
@@ -427,7 +427,8 @@ The margins are those of flat timing of both levels in the four placements
 (``scripts/timing/flat_sta.py``, functional mode, the worse of the slow and
 fast corners, runs R12, the same in R13), each the least over the group's ports, as
 ``scripts/reports/budget_margins.py`` prints them from that run's tables.
-Every budget holds. The top's last repair round pads each slice input that
+These margins are of the depth-12 design of release 1.0; flat timing of the
+depth-8 design (R18) has not yet run. Every budget holds in R12 and R13. The top's last repair round pads each slice input that
 would reach its slice less than 0.1 ns after the slice's mean register clock
 with a delay cell (``flow/pacaya_rpe/budget_pad.tcl``), which is what keeps
 the minimum of the command and chain inputs.
@@ -671,7 +672,7 @@ every signed-off cell and net held, and the second, with the same cells and
 nets held, resizes the change's own cells where the first one's extraction
 shows them short. Outline, pins, placement and clock tree of the slice are
 unchanged (the sign-off's frozen check), so the slice's abstract is the same
-and the top was closed again with the new timing views only. The RTL change
+and the top is closed again with the new timing views only. The RTL change
 is one line in ``rpe_slice.sv``, kept in ``eco/rtl.patch``, and the layout is
 equivalent to the patched RTL.
 
@@ -750,8 +751,10 @@ signals should be routed over it.
 The straps are 50 um apart, VSS at y = 21.34 + 50k um and VDD at
 y = 46.34 + 50k um, and their ends lie at x = 13.08 um on the west edge and
 x = 2,577.96 um on the east edge. Fed there, the static drop on the workload
-(runs R12 and R13) is 0.64% in the top and 0.21% in each slice (R10 and R13), 0.85% together
-against 3%, and the worst DC current of any grid segment is 0.514 of the
-LEF limit in the top and 0.429 in the slice (0.426 after the late change).
-The block draws 324.0 mW on the workload at the typical corner (325.6 mW
-after the late change).
+is 0.25% in each slice, before and after the late change, and the worst DC
+current of any grid segment of the slice is 0.482 of the LEF limit (0.515
+after the late change; run R18). The top's figures are not yet measured at
+this outline. On the depth-12 design of release 1.0 the top dropped 0.64%
+(0.85% with its slice, against 3%), its worst grid segment carried 0.514 of
+the limit, and the block drew 324.0 mW on the workload at the typical corner
+(325.6 mW after the late change; runs R12 and R13).

@@ -27,8 +27,8 @@ both abstracts, and the flat clock-tree and electrical-margin reports.
 
 R18 (`runs/index.rst`) is building it with `make -k -j3 signoff THREADS=8` on
 a fresh clone of commit 7db7b7b with an empty build folder. That make built
-and signed off the slice, and had routed the top and was in the top's repair
-stage when this record was written. The late change's scripts changed twice
+and signed off the slice, and built the top to its repaired, routed GDS at
+10:12; the top's sign-off had just begun when this record was written. The late change's scripts changed twice
 while it ran (commits 2ea7b19 and 50ef6c9, which act on the late change
 only), so the make's own late-change stage was stopped, and the slice's late
 change, its sign-offs and the own checks ran by hand in the same clone with
@@ -41,8 +41,8 @@ this tree from a clean checkout has not been run.
 |---|---|---|---|
 | `rpe_slice` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | R18 |
 | `rpe_slice_eco` (after the late change) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | R18 |
-| `pacaya_rpe` | not yet run: the top's repair stage was still running when this record was written | not yet run | R18 |
-| `pacaya_rpe_eco` (closed again after the late change) | not yet run | not yet run | R18 |
+| `pacaya_rpe` | running when this record was written | not yet run | R18 |
+| `pacaya_rpe_eco` (closed again after the late change) | not yet run; its repair round was running | not yet run | R18 |
 
 The own checks of R18 ran by hand in the clone, each line of
 `scripts/own_checks.txt` as soon as its inputs existed. The 16 lines of the
@@ -51,10 +51,13 @@ slice, before and after the late change, pass: the four-state reset check
 every chain, the DC current density (worst segment 0.482 of its limit, 0.515
 after the change), the floorplan checks (56.1%, four chains, the longest 565),
 the spare check, the strict antenna check (no item) and the electrical
-report. The 16 lines of the top (flat timing, clock tree, scan flush, current
-density, floorplan, spares, strict antennas and electrical report of the top,
-before and after the late change) wait for the top's sign-offs and have not
-run.
+report. Of the top's 16 lines, three have run on the repaired top and pass:
+the scan flush of all 28 chains, the floorplan check (20 um channels, twelve
+chains of the top, the longest 561) and the spare check (812 spare cells,
+every register within 165.3 um of a spare of each kind). The other 13 (flat
+timing, clock tree, current density, strict antennas and electrical report
+of the top, and every line after the late change) wait for the top's
+sign-offs and have not run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -63,7 +66,7 @@ run.
 | throughput at OUT_DEPTH 4, 8, 12 | unchanged | 590, 590, 590 | R04 |
 | slice utilization at floorplan | 56% | 56.1% | R18 |
 | slice setup / hold slack, all corners and modes | 0 or more | +0.170 / +0.040 ns; after the late change +0.001 / +0.031 ns | R18 |
-| top setup / hold slack, all corners and modes | 0 or more | not yet measured in R18; the routed top of the make had +0.193 / +0.051 ns in the flow's timing after its first repair round | R18 |
+| top setup / hold slack, all corners and modes | 0 or more | not yet measured by sign-off; +0.201 / +0.050 ns in the flow's timing of the last repair round, before its reroute | R18 |
 | flat setup / hold slack across both levels | 0 or more | not yet run | R18 |
 | slice port budgets in all four placements | hold | not yet run | R18 |
 | slice IR drop | 1.5% | 0.25%, 0.25% after the late change | R18 |
@@ -72,7 +75,7 @@ run.
 | top DRC, LVS, antennas | clean | not yet measured; the make's detailed route ended with 0 violations and no antenna violation | R18 |
 | late change: instances added, removed, resized or moved | at most 2% of 12,069 (241) | 214 added (165 of the detector, 16 at the SRAM column's end, 33 beside far drivers), none removed, resized or moved | R18 |
 | die outline, ratio about 1.3 | fixed at RTL freeze | 2,591.04 x 2,003.40 um, 1.29; slice 1,066.56 x 850.50 um | R17, R18 |
-| channels between stacked slices | at most 40 um | 20 um by the floorplan settings; the check of R18's top has not run | R18 |
+| channels between stacked slices | at most 40 um | 20 um | R18 |
 | slice cells | about 15,000 (first estimate) | 13,142 synthesized, 18,128 placed | R18 |
 | top's own cells | 17,000 (first estimate), 39,000 (corrected plan) | 38,974 synthesized (R08; the top's RTL is unchanged); routed count not yet measured | R18 |
 | line and branch coverage | 90% | 100% and 100% (slice), 100% and 99.4% (R13; the top's RTL is unchanged) (top) | R18 |

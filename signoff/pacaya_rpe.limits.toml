@@ -68,9 +68,8 @@ max = 600
 figure = "bench_drain_latency"
 max = 12
 
-# outline fixed again at the RTL freeze that sets the planned staging depth of 8, about 1.3 wide to 1 tall; until the
-# lead locks that figure it may only be smaller than the 2,688.00 x 2,067.66 um of the depth-12 freeze
+# outline fixed at the RTL freeze that sets the planned staging depth of 8: 2,591.04 x 2,003.40 um, 1.29 wide to 1 tall
 [[goal]]
 figure = "die_area_um2"
-min = 4400000
-max = 5557900
+min = 5190840
+max = 5190940

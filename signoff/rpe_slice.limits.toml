@@ -1,6 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 30000
+# planned size: the requirements estimate a slice at 15,000 cells
+cells = 15000
 
 [limits]
 ir_drop_pct = 1.5
@@ -21,9 +22,9 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
 
-# outline fixed again at the RTL freeze that sets the planned staging depth of 8, with the slice at 56% utilization;
-# until the lead locks that figure it may only be smaller than the 1,115.04 x 892.08 um of the depth-12 freeze
+# outline fixed at the RTL freeze that sets the planned staging depth of 8: 1,066.56 x 850.50 um, the slice at 56%
+# utilization
 [[goal]]
 figure = "die_area_um2"
-min = 795000
-max = 994750
+min = 907060
+max = 907160

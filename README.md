@@ -122,9 +122,10 @@ each run by hand in its build folder as soon as its inputs existed; the
 19 of its 22 lines, none failed, when this record was written): flat timing across both levels with
 every slice budget holding in the four placements, before and after the late
 change, the scan flush of every chain, the four-state reset check, the DC
-current density, the floorplan checks and the strict antenna check. The one
-row of `signoff/pending` is a locked limit that is looser than the
-specification (planned cell counts), with its figures. Its RTL freeze was
+current density, the floorplan checks and the strict antenna check. R13 ran
+under the earlier locked limits, whose planned slice size of 30,000 cells was
+twice the requirements' estimate; that row of the pending list is gone, since
+the limits now locked plan the slice at 15,000 cells. Its RTL freeze was
 commit d05d71f, at a staging depth of 12, and the late change is the patch in `eco/`.
 
 | target | specification | measured | run |
@@ -166,7 +167,7 @@ tests/          model tests, throughput script, generated cases, fault inputs of
 constraints/    SDC for each level and mode (func, shift)
 flow/           OpenROAD-flow-scripts configurations and hooks of both levels, the repair and ECO stages
 scripts/        own checks: floorplan targets, scan flush, four-state reset, current density, flat timing, antenna ratios; report excerpts
-signoff/        sign-off configurations, the locked limits and the pending list
+signoff/        sign-off configurations and the locked limits
 designs/        sign-off design files of the slice and of the late change
 runs/           run table, records, layout pictures
 doc/            specification, interface, review table, integration notes

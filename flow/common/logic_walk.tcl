@@ -1,8 +1,8 @@
 # registers of the standard cells reached from the given pins through logic alone, forward from
 # loads or backward from drivers; the walk stops at macros and at every sequential cell. with
-# data_only a register counts forward only where the walk enters its D pin, and clock gates never
-# count
-proc logic_registers {iterms forward {data_only 0}} {
+# data_only a register counts forward only where the walk enters one of data_pins, and clock gates
+# never count
+proc logic_registers {iterms forward {data_only 0} {data_pins D}} {
   set seen [dict create]
   set found [dict create]
   while {[llength $iterms]} {
@@ -24,7 +24,7 @@ proc logic_registers {iterms forward {data_only 0}} {
       }
       if {[$master isSequential]} {
         if {!$data_only || (![string match *lgcp* [$master getName]] &&
-            (!$forward || [[$other getMTerm] getName] eq "D"))} {
+            (!$forward || [[$other getMTerm] getName] in $data_pins))} {
           dict set found [$inst getName] $inst
         }
         continue

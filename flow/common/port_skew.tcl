@@ -4,14 +4,17 @@
 # early branch (u_seq.gb_data[201] at 0.515 ns before the mean, runs R08). each port register that
 # arrives more than REPAIR_PORT_SKEW before the mean of its clock gets buffers of its own in front of
 # its clock pin until it is within that bound. a late register can't be helped so, and is reported.
-# the registers are found as sign-off finds them in the functional mode, where scan enable is low:
-# on R08's routed top this gives 1,790 against sign-off's 1,801 on clk. arrivals from the flow's
-# extraction read 0.16 to 0.19 ns later than sign-off's, alike for all of them, so the distances to
+# the registers are found as sign-off finds them in the functional mode, where scan enable is low
+# but the timer still times each scan input to the SCD pin of its chain's first flop: on R18's
+# routed top the D pins alone gave 1,790 against sign-off's 1,800 on clk, and the first flop of
+# chain 8 (u_seq.gb_data[203], on the gated gather tree) was 0.659 ns before the mean there.
+# arrivals from the flow's extraction read 0.16 to 0.19 ns later than sign-off's, alike for all of them, so the distances to
 # the mean agree to about 0.05 ns, and the bound of 0.4 ns keeps that much inside sign-off's
 
 # registers of the standard cells on a path from an input or to an output, through logic only. the
-# clock ports are left out, and clock gates are not registers. in the functional mode scan enable is
-# held low, so a register counts from an input only through its data pin
+# clock ports are left out, and clock gates are not registers. a register counts from an input
+# through its data pin or its scan data pin, and not through its scan enable, which the functional
+# mode holds low
 source [file join [file dirname [info script]] logic_walk.tcl]
 
 proc clock_pin {inst} {
@@ -58,7 +61,7 @@ proc balance_port_skew {guard round_name} {
       }
     }
   }
-  set registers [dict merge [logic_registers $from_inputs 1 1] [logic_registers $to_outputs 0 1]]
+  set registers [dict merge [logic_registers $from_inputs 1 1 {D SCD}] [logic_registers $to_outputs 0 1]]
 
   # clock pin and arrival of each, by clock
   set by_clock [dict create]

@@ -38,13 +38,18 @@ case $level in
     # sign-off corner, through CRC XNOR2 gates driving up to 165 fF with 2.1 ns of slew, and a full
     # third round stopped in hold repair (RSZ-0074). the third round only resizes, and gives such
     # drivers on failing paths a strong buffer beside them where their slew passes 0.7 ns. with
-    # 1.5 ns on every path it buffered 302 nets and broke hold by 0.2 ns
-    rounds=(repair_1 repair_2 repair)
+    # 1.5 ns on every path it buffered 302 nets and broke hold by 0.2 ns. on R18's top the third
+    # round's stub buffers came in series on one select net, and its reroute left -0.154 ns at
+    # sign-off where the round's own timing had +0.201 ns, so a fourth round resizes from the
+    # third one's extraction
+    rounds=(repair_1 repair_2 repair_3 repair)
     resize_from=3
     # resize-only rounds also give early port registers a clock buffer of their own (0.1 ns inside
     # sign-off's 0.5 ns), and stub nets with a pin over 2.25 ns of slew (90% of the slow corner's
     # Liberty limit of 2.507 ns), since the reroute can lengthen them
     settings+=(REPAIR_SIZE_STUB_SLEW=0.7 REPAIR_PORT_SKEW=0.4 REPAIR_SIZE_GUARD_SLEW=2.25)
+    # rst_n is the top's one asynchronous reset (hresetn is released in step with hclk)
+    settings+=(REPAIR_ASYNC_RESETS=rst_n)
     ;;
 esac
 

@@ -29,6 +29,14 @@ foreach inst [$block getInsts] {
 source $::env(REPAIR_ROUTE_TCL)
 global_route -start_incremental
 
+# nets wired again with no cell of theirs changed: loads that the extraction leaves unconnected, and
+# spare flops moved off the reset of an asynchronous port
+source [file join [file dirname [info script]] net_mend.tcl]
+set mended [partially_extracted_nets]
+if {[info exists ::env(REPAIR_ASYNC_RESETS)]} {
+  set mended [dict merge $mended [spare_resets_from_ports $::env(REPAIR_ASYNC_RESETS)]]
+}
+
 # a scripted change of the netlist, such as an ECO, goes in ahead of the repair. an ECO repairs
 # only its own cells and nets, so the cells and nets it found stay as they were
 if {[info exists ::env(REPAIR_PATCH_TCL)]} {
@@ -347,13 +355,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set touched [dict merge $touched $mended]
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 920 "$changed cells new, resized or moved, [dict size $touched] nets rerouted"
+utl::info FLW 920 "$changed cells new, resized or moved, [dict size $touched] nets rerouted, [dict size $mended] of them mended"
 # guides written again without their over-capacity mark, with the count of marked guides logged
 proc unmark_congested_guides {block {write 1}} {
   set marked 0
@@ -402,7 +411,7 @@ if {[info exists ::env(REPAIR_ALLOW_CONGESTION)]} {
 }
 
 # a round that changed nothing keeps its wiring
-if {$changed > 0} {
+if {$changed > 0 || [dict size $mended] > 0} {
   if {[info exists ::env(REPAIR_ALLOW_CONGESTION)]} {
     unmark_congested_guides $block 0
   }

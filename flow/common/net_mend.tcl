@@ -6,7 +6,7 @@
 #   placement of the spare islands takes the reset net of the nearest register, which on R18's top
 #   was a reset synchroniser's first stage, so three spare flops hung on the raw rst_n, crossings
 #   that the design does not have. such a flop takes the reset net of the nearest register of its
-#   clock whose reset is not a port's
+#   clock that has a reset, other than a port's
 # each proc returns the nets to wire again, by name
 proc partially_extracted_nets {} {
   set text [sta::redirect_string_begin]
@@ -64,6 +64,12 @@ proc port_behind {net} {
   return NULL
 }
 
+# a net that a tie cell drives: a register without reset
+proc tied {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match {*tie*} [[[$driver getInst] getMaster] getName]]}]
+}
+
 proc spare_resets_from_ports {ports} {
   set block [ord::get_db_block]
   set nets [dict create]
@@ -79,7 +85,7 @@ proc spare_resets_from_ports {ports} {
       if {[port_behind [$reset getNet]] in $ports} {
         lappend spares $inst
       }
-    } elseif {[port_behind [$reset getNet]] ni $ports} {
+    } elseif {[port_behind [$reset getNet]] ni $ports && ![tied [$reset getNet]]} {
       lappend registers [list $inst [get_name [get_property [get_pins [$inst getName]/CLK] clocks]]]
     }
   }

@@ -89,6 +89,9 @@ proc spare_resets_from_ports {ports} {
       lappend registers [list $inst [get_name [get_property [get_pins [$inst getName]/CLK] clocks]]]
     }
   }
+  # a reset net takes spares only up to the fanout of 8 that sign-off holds in this kit: on R18's
+  # top three spares on one net of 8 loads broke it
+  set loads [dict create]
   foreach spare $spares {
     set clocks [get_name [get_property [get_pins [$spare getName]/CLK] clocks]]
     lassign [$spare getLocation] x y
@@ -99,6 +102,19 @@ proc spare_resets_from_ports {ports} {
       if {$register_clocks ne $clocks} {
         continue
       }
+      set net [[$inst findITerm RESET_B] getNet]
+      if {![dict exists $loads [$net getName]]} {
+        set count 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr count
+          }
+        }
+        dict set loads [$net getName] $count
+      }
+      if {[dict get $loads [$net getName]] >= 8} {
+        continue
+      }
       lassign [$inst getLocation] rx ry
       set distance [expr {hypot($rx - $x, $ry - $y)}]
       if {$distance < $best} {
@@ -107,13 +123,14 @@ proc spare_resets_from_ports {ports} {
       }
     }
     if {$nearest eq "NULL"} {
-      utl::error FLW 931 "[$spare getName]: no register of clock $clocks with a reset that is not a port"
+      utl::error FLW 931 "[$spare getName]: no register of clock $clocks with a reset that is not a port, and room for a load"
     }
     set reset [$spare findITerm RESET_B]
     set old [$reset getNet]
     set new [[$nearest findITerm RESET_B] getNet]
     $reset disconnect
     $reset connect $new
+    dict incr loads [$new getName]
     dict set nets [$old getName] $old
     dict set nets [$new getName] $new
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -194,8 +194,10 @@ with its constraint, placement, supply and floorplan checks, and `signoff run
 off (with `-j3` the top starts beside the slice's sign-off and late change; R13
 took 4 h 51 min from the clone to the last sign-off at 8 threads): the slice and its repair stage on the routed layout
 (`flow/common/repair_routed.sh`, two rounds), its views, the top and its repair
-stage (three rounds, the last of which pads slice inputs to their minimum
-budget, `flow/pacaya_rpe/budget_pad.tcl`), then the late change on the slice
+stage (four rounds, the last two of which only resize, pad slice inputs to
+their minimum budget, `flow/pacaya_rpe/budget_pad.tcl`, and give early port
+registers clock buffers of their own; every round also wires again the nets
+that `flow/common/net_mend.tcl` finds), then the late change on the slice
 (`flow/rpe_slice/eco.sh`), its views and the top closed again with them in
 one more such round. `signoff run` judges
 `rpe_slice`, `pacaya_rpe`, `rpe_slice_eco` and `pacaya_rpe_eco`, and `make

@@ -427,8 +427,12 @@ The margins are those of flat timing of both levels in the four placements
 (``scripts/timing/flat_sta.py``, functional mode, the worse of the slow and
 fast corners, runs R12, the same in R13), each the least over the group's ports, as
 ``scripts/reports/budget_margins.py`` prints them from that run's tables.
-These margins are of the depth-12 design of release 1.0; flat timing of the
-depth-8 design (R18) has not yet run. Every budget holds in R12 and R13. The top's last repair round pads each slice input that
+These margins are of the depth-12 design of release 1.0, and every budget
+holds in R12 and R13. In flat timing of the depth-8 design (R18) every budget
+holds but one: the minimum output budget of ``scan_out[3]`` in ``u_slice1``
+and ``u_slice3``, whose chains reach the top's ``scan_out`` ports through one
+output buffer, is missed by up to 0.226 ns at the slow corner (0.219 ns after
+the late change). The table below has not been rewritten from R18's tables. The top's last repair round pads each slice input that
 would reach its slice less than 0.1 ns after the slice's mean register clock
 with a delay cell (``flow/pacaya_rpe/budget_pad.tcl``), which is what keeps
 the minimum of the command and chain inputs.
@@ -753,8 +757,8 @@ y = 46.34 + 50k um, and their ends lie at x = 13.08 um on the west edge and
 x = 2,577.96 um on the east edge. Fed there, the static drop on the workload
 is 0.25% in each slice, before and after the late change, and the worst DC
 current of any grid segment of the slice is 0.482 of the LEF limit (0.515
-after the late change; run R18). The top's figures are not yet measured at
-this outline. On the depth-12 design of release 1.0 the top dropped 0.64%
-(0.85% with its slice, against 3%), its worst grid segment carried 0.514 of
-the limit, and the block drew 324.0 mW on the workload at the typical corner
-(325.6 mW after the late change; runs R12 and R13).
+after the late change; run R18). The top drops 0.55% (0.80% with its
+slice, against 3%), before and after the late change, its worst grid segment
+carries 0.456 of the limit, and the block draws 322.0 mW on the workload at
+the typical corner, 233.1 mW of it in the four slices (324.4 mW after the late
+change; run R18).

@@ -9,7 +9,7 @@ second 256-bit stream. It is built in IHP SG13G2 at 133 MHz as four placements
 of one hardened parity slice (`rpe_slice`, four two-port SRAMs each) inside the
 top `pacaya_rpe`.
 
-![routed top](runs/pacaya_rpe_routed.png)
+![routed top](runs/r18_pacaya_rpe_routed.png)
 
 The design is specified in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, and the review of its plan in `doc/design_review.rst`.
@@ -17,68 +17,101 @@ The design is specified in `doc/specification.rst`, its ports and registers in
 
 ## Status
 
-The tree at this commit is not signed off at the top. It is release 1.1 at
-the planned staging depth of 8 entries (RTL freeze at commit be81755). Both
-outlines are derived from that netlist by the specification's rules: the
+The tree at this commit is release 1.1 at the planned staging depth of 8
+entries (RTL freeze at commit be81755). Both outlines are derived from that
+netlist by the specification's rules and are fixed in the locked limits: the
 slice is 1,066.56 x 850.50 um and the die 2,591.04 x 2,003.40 um. Release 1.1
 adds spare-cell islands at both levels (specification, Spare cells), a data
 transition limit of 1.25 ns in both levels' SDC, antenna areas on every pin of
 both abstracts, and the flat clock-tree and electrical-margin reports.
 
-R18 (`runs/index.rst`) is building it with `make -k -j3 signoff THREADS=8` on
-a fresh clone of commit 7db7b7b with an empty build folder. That make built
-and signed off the slice, and built the top to its repaired, routed GDS at
-10:12; the top's sign-off had just begun when this record was written. The late change's scripts changed twice
-while it ran (commits 2ea7b19 and 50ef6c9, which act on the late change
-only), so the make's own late-change stage was stopped, and the slice's late
-change, its sign-offs and the own checks ran by hand in the same clone with
-the make's commands and the scripts of commit 50ef6c9. The tree at this
-commit has the same design and flow as that clone; the commits after 50ef6c9
-change documents and run records only. One uninterrupted `make signoff` of
-this tree from a clean checkout has not been run.
+All four configurations are signed off at this depth, before and after the
+late change, with `signoff run` and `signoff run --release`, in run R18
+(`runs/index.rst`). R18 is not one uninterrupted `make signoff` from a clean
+checkout, which this tree has not had:
+
+- `make -k -j3 signoff THREADS=8` on a fresh clone of commit 7db7b7b with an
+  empty build folder built the slice, signed it off, and built the top
+  through three repair rounds to its routed GDS. The late change's scripts of
+  commits 2ea7b19 and 50ef6c9 were pulled in while it ran, and the slice's
+  late change, its views and sign-offs ran by hand in the clone with the
+  make's commands.
+- All runs stopped at about 10:15 and the work went on in the same clone and
+  build folder. The limits now locked were copied in (commit ab33837) and
+  the slice's two configurations were signed off again against them.
+- The top's sign-off of the third round's database failed setup (-0.154 ns),
+  port skew, crossings and parasitics. Commits aae2101, 032ea25 and 7979637
+  added a fourth, resize-only repair round to the top (`make signoff` runs it
+  as the top's last round), which ran by hand on the third round's database.
+  The top's late-change round, both top sign-offs, the `--release` runs, the
+  own checks and `make handoff` then ran in the clone at commit 7979637.
+
+So every stage of R18 before the top's fourth round ran the scripts of
+7db7b7b, 2ea7b19 or 50ef6c9, and the fourth round and everything after it
+ran those of 7979637, whose design and flow are those of this commit. A
+fresh `make signoff` of this tree would run the new scripts in every round of
+the top (the new port-skew walk in the third, `net_mend.tcl` in all four),
+so its top would differ in detail from R18's. It has not been run: at R18's
+stage times it takes about seven hours here.
 
 | configuration | `signoff run --record` | `--release` | run |
 |---|---|---|---|
 | `rpe_slice` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | R18 |
 | `rpe_slice_eco` (after the late change) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | R18 |
-| `pacaya_rpe` | running when this record was written | not yet run | R18 |
-| `pacaya_rpe_eco` (closed again after the late change) | not yet run; its repair round was running | not yet run | R18 |
+| `pacaya_rpe` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | R18 |
+| `pacaya_rpe_eco` (closed again after the late change) | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 32 passed | R18 |
 
 The own checks of R18 ran by hand in the clone, each line of
-`scripts/own_checks.txt` as soon as its inputs existed. The 16 lines of the
-slice, before and after the late change, pass: the four-state reset check
-(four lines, both levels, with and without the change), the scan flush of
-every chain, the DC current density (worst segment 0.482 of its limit, 0.515
-after the change), the floorplan checks (56.1%, four chains, the longest 565),
-the spare check, the strict antenna check (no item) and the electrical
-report. Of the top's 16 lines, three have run on the repaired top and pass:
-the scan flush of all 28 chains, the floorplan check (20 um channels, twelve
-chains of the top, the longest 561) and the spare check (812 spare cells,
-every register within 165.3 um of a spare of each kind). The other 13 (flat
-timing, clock tree, current density, strict antennas and electrical report
-of the top, and every line after the late change) wait for the top's
-sign-offs and have not run.
+`scripts/own_checks.txt` once its inputs existed (the `own-checks` target,
+which ends `make signoff`, has not run as a whole; `runs/r18_own_checks.txt`
+lists each line's result). 30 of the 32 lines pass:
+the four-state reset check at both levels with and without the change, the
+scan flush of every chain (4 in the slice, 28 at the top, 1,712 cycles), the
+DC current density (worst 0.482 of the limit in the slice, 0.515 after the
+change, 0.456 at the top), the floorplan checks (56.1%; slice chains of at
+most 565 flops, twelve top chains of at most 561, 20 um channels), the spare
+check (every register within 187.2 um of a spare of each kind in the slice,
+165.3 um at the top), the strict antenna check (no item over 220; the top's
+worst is 202.6), the clock-tree report and the electrical reports (at the
+top 7,906 input pins over 0.5 ns of slew at the slow corner, 8 over 1.0 ns and
+none over 1.25 ns).
+
+Flat timing (`scripts/timing/flat_sta.py`, lines 11 and 12) fails, and is a
+listed miss. Setup and hold across both levels pass: +0.170 / +0.052 ns, and
++0.001 / +0.052 ns after the late change. The slice budgets miss on one pin:
+`scan_out[3]` of `u_slice1` and `u_slice3` misses its minimum output budget
+by up to 0.113 and 0.226 ns at the slow corner, and by 0.033 ns at the fast
+corner in `u_slice3` (0.106, 0.219 and 0.029 ns after the late change).
+Those two pins end slice chains that drive the top's `scan_out` ports through
+an output buffer alone, so the hold that the top's ports ask reaches back into
+the slice beyond the slice's own promise of 0 ns. The top's own sign-off holds
+those paths (output hold at least +0.114 ns, at the fast corner), so no path
+fails, but the budget, which the specification sets, does not hold. The fix,
+hold delay between those slice pins and the ports in the top's resize-only
+rounds as `flow/pacaya_rpe/budget_pad.tcl` already gives slice inputs, is not
+made. Every other budget of the four placements holds.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | cycles per sustained 8+2 unit | at most 600 | 590 | R18 |
 | drain latency, uncontended | at most 12 cycles | 11 | R18 |
-| throughput at OUT_DEPTH 4, 8, 12 | unchanged | 590, 590, 590 | R04 |
+| throughput at OUT_DEPTH 4, 8, 12 | unchanged | 590, 590, 590 (`tests/throughput.py` at commit ab33837) | R18 |
 | slice utilization at floorplan | 56% | 56.1% | R18 |
 | slice setup / hold slack, all corners and modes | 0 or more | +0.170 / +0.040 ns; after the late change +0.001 / +0.031 ns | R18 |
-| top setup / hold slack, all corners and modes | 0 or more | not yet measured by sign-off; +0.201 / +0.050 ns in the flow's timing of the last repair round, before its reroute | R18 |
-| flat setup / hold slack across both levels | 0 or more | not yet run | R18 |
-| slice port budgets in all four placements | hold | not yet run | R18 |
+| top setup / hold slack, all corners and modes | 0 or more | +0.202 / +0.052 ns; after the late change +0.202 / +0.052 ns | R18 |
+| flat setup / hold slack across both levels | 0 or more | +0.170 / +0.052 ns; after the late change +0.001 / +0.052 ns | R18 |
+| slice port budgets in all four placements | hold | miss on `scan_out[3]` of `u_slice1` and `u_slice3` (minimum output budget, up to -0.226 ns, listed above); every other pin holds | R18 |
 | slice IR drop | 1.5% | 0.25%, 0.25% after the late change | R18 |
-| top IR drop | 1.5% | not yet measured | R18 |
+| top IR drop | 1.5% | 0.55% , 0.55% after the late change | R18 |
 | slice DRC, LVS | clean | clean, before and after the late change | R18 |
-| top DRC, LVS, antennas | clean | not yet measured; the make's detailed route ended with 0 violations and no antenna violation | R18 |
-| late change: instances added, removed, resized or moved | at most 2% of 12,069 (241) | 214 added (165 of the detector, 16 at the SRAM column's end, 33 beside far drivers), none removed, resized or moved | R18 |
+| top DRC, LVS, antennas | clean | clean, before and after the late change (the kit's deck with its extra rules, LVS with the slices as black boxes signed off on their own) | R18 |
+| late change: instances added, removed, resized or moved | at most 2% of 12,069 (241) | 214 added (165 of the detector, 16 at the SRAM column's end, 33 beside far drivers), none removed, resized or moved; the top's round after it changed no cell | R18 |
 | die outline, ratio about 1.3 | fixed at RTL freeze | 2,591.04 x 2,003.40 um, 1.29; slice 1,066.56 x 850.50 um | R17, R18 |
 | channels between stacked slices | at most 40 um | 20 um | R18 |
 | slice cells | about 15,000 (first estimate) | 13,142 synthesized, 18,128 placed | R18 |
-| top's own cells | 17,000 (first estimate), 39,000 (corrected plan) | 38,974 synthesized (R08; the top's RTL is unchanged); routed count not yet measured | R18 |
-| line and branch coverage | 90% | 100% and 100% (slice), 100% and 99.4% (R13; the top's RTL is unchanged) (top) | R18 |
+| top's own cells | 17,000 (first estimate), 39,000 (corrected plan) | 39,022 synthesized (30,431 logic cells), 47,817 placed | R18 |
+| block power, workload at the typical corner | no target | 322.0 mW, of which 233.1 mW in the four slices | R18 |
+| line and branch coverage | 90% | 100% and 100% (slice), 100% and 99.4% (top) | R18 |
 
 The late change leaves the slice 0.001 ns of setup slack, on the path from
 `c2_use_last` to `drain_out0[20]`, which had +0.247 ns as signed off
@@ -86,12 +119,9 @@ The late change leaves the slice 0.001 ns of setup slack, on the path from
 registers has no setup margin left there.
 
 The hand-off views of both levels, as signed off and after the late change,
-are written by `make handoff` (GDS, LEF, Liberty at the slow, typical and
-fast corners, netlist, SPEF and the SDC of each mode) from the databases of
-the last `make signoff`. They have not yet been built from R18's databases.
-`runs/signoff.csv` holds the figures of R18's sign-offs of `rpe_slice` and
-`rpe_slice_eco` (`--record`); its rows of `pacaya_rpe` and `pacaya_rpe_eco`
-are still those of R13.
+were built by `make handoff` (GDS, LEF, Liberty at the slow, typical and fast
+corners, netlist, SPEF and the SDC of each mode) from R18's databases.
+`runs/signoff.csv` holds the figures of R18's four `--record` sign-offs.
 
 The top's rtl check does not prove 6 of its compare points:
 `u_ctx.g_entry[0..3].op[3]` and `u_egress.entry_op[0..1][3]`. It covers them

@@ -131,17 +131,19 @@ its register root, and reaches no slice.
 
 The figures below come from ``scripts/reports/clock_tree.py``, which times
 both levels flat, with their sign-off netlists and parasitics, in the
-functional mode (run R13, as signed off). R13 is the design at a staging
-depth of 12, with a slice of 2,775 registers on a 1,115.04 x 892.08 um
-outline; the same report on the depth-8 databases of R18 is not yet written
-into this section or into the clock power and antenna tables below, so their
-figures are not those of the current outline. A latency is counted from the clock
+functional mode. The three tables and the four causes below them are of
+run R18, the depth-8 design as signed off, with a slice of 2,302 registers on
+a 1,066.56 x 850.50 um outline. The description of the tree above, the clock
+power table and the counts in the candidates for a later power job are still
+of R13, the depth-12 design of release 1.0, and have not been rewritten from
+R18's reports; R18's tree differs in its counts (twelve ``sg13g2_buf_16`` in
+the root chain, not fifteen, and 4,919 ungated registers of the top). A latency is counted from the clock
 pin to a register's clock pin, midway between its early and late arrival as
-the sign-off counts it. The top's mean at the slow corner is the 3.77 ns of
-its own sign-off, while that sign-off's skew of 0.876 ns and the slice's
-1.77 ns and 0.529 ns each count one level's registers only.
+the sign-off counts it. The top's mean at the slow corner is the 3.51 ns of
+its own sign-off, while that sign-off's skew of 1.226 ns and the slice's
+1.74 ns and 0.641 ns each count one level's registers only (R18).
 
-.. list-table:: Insertion delay from the clock pin, ns, minimum / mean / maximum (R13)
+.. list-table:: Insertion delay from the clock pin, ns, minimum / mean / maximum (R18)
    :header-rows: 1
    :widths: 22 12 22 22 22
 
@@ -151,39 +153,39 @@ its own sign-off, while that sign-off's skew of 0.876 ns and the slice's
      - fast corner
      - SRAM clock pins, mean (slow / fast)
    * - ``clk``, the top's own
-     - 6,162
-     - 3.203 / 3.765 / 4.053
-     - 1.413 / 1.654 / 1.878
+     - 6,246
+     - 2.705 / 3.505 / 3.931
+     - 1.227 / 1.553 / 1.735
      - none in the top
    * - ``clk``, ``u_slice0``
-     - 2,775
-     - 3.454 / 3.691 / 3.983
-     - 1.535 / 1.639 / 1.823
-     - 2.707 / 1.201
+     - 2,302
+     - 3.028 / 3.216 / 3.670
+     - 1.387 / 1.470 / 1.723
+     - 2.263 / 1.040
    * - ``clk``, ``u_slice1``
-     - 2,775
-     - 3.172 / 3.409 / 3.701
-     - 1.474 / 1.578 / 1.762
-     - 2.425 / 1.139
+     - 2,302
+     - 2.825 / 3.012 / 3.466
+     - 1.314 / 1.395 / 1.649
+     - 2.058 / 0.965
    * - ``clk``, ``u_slice2``
-     - 2,775
-     - 3.463 / 3.700 / 3.991
-     - 1.554 / 1.658 / 1.842
-     - 2.717 / 1.220
+     - 2,302
+     - 2.946 / 3.133 / 3.587
+     - 1.340 / 1.421 / 1.675
+     - 2.179 / 0.991
    * - ``clk``, ``u_slice3``
-     - 2,775
-     - 3.320 / 3.556 / 3.848
-     - 1.518 / 1.622 / 1.806
-     - 2.573 / 1.184
+     - 2,302
+     - 2.712 / 2.900 / 3.353
+     - 1.281 / 1.363 / 1.617
+     - 1.946 / 0.933
    * - ``clk``, both levels together
-     - 17,262
-     - 3.172 / 3.652 / 4.053
-     - 1.413 / 1.635 / 1.878
+     - 15,454
+     - 2.705 / 3.243 / 3.931
+     - 1.227 / 1.469 / 1.735
      -
    * - ``hclk``, the top's own
-     - 103
-     - 0.764 / 0.771 / 0.780
-     - 0.329 / 0.336 / 0.345
+     - 106
+     - 0.774 / 0.781 / 0.792
+     - 0.334 / 0.338 / 0.343
      - none
    * - ``hclk``, the slices
      - none
@@ -193,12 +195,12 @@ its own sign-off, while that sign-off's skew of 0.876 ns and the slice's
 
 A hierarchical pin has no timing point of its own in a flat analysis, so the
 arrival at a slice's ``clk`` pin is given at the slice's first cells, at most
-0.02 ns apart. The slice's own sign-off counts 1.77 ns from its pin, which
-its SDC drives with an ``sg13g2_buf_4``. In place an ``sg13g2_buf_16`` drives
-the pin, and the slice's registers follow it by 1.46 ns on average at the slow
-corner (0.67 ns at the fast corner).
+0.02 ns apart. The slice's own sign-off counts 1.74 ns from its pin, which
+its SDC drives with an ``sg13g2_buf_4``. In place a buffer of the top's tree
+drives the pin, and the slice's registers follow it by 1.45 ns on average at
+the slow corner (0.67 ns at the fast corner; R18).
 
-.. list-table:: Clock arrival at the slice clock pins (R13)
+.. list-table:: Clock arrival at the slice clock pins (R18)
    :header-rows: 1
 
    * - placement
@@ -206,30 +208,30 @@ corner (0.67 ns at the fast corner).
      - slow corner (ns)
      - fast corner (ns)
    * - ``u_slice0``
-     - 16
-     - 2.230
-     - 0.972
+     - 11
+     - 1.768
+     - 0.802
    * - ``u_slice1``
-     - 10
-     - 1.948
-     - 0.911
+     - 8
+     - 1.583
+     - 0.738
    * - ``u_slice2``
-     - 16
-     - 2.218
-     - 0.980
+     - 10
+     - 1.704
+     - 0.764
    * - ``u_slice3``
-     - 14
-     - 2.094
-     - 0.955
+     - 7
+     - 1.469
+     - 0.705
 
 The skew across the slice boundary is taken on the worst path to each capture
 register of a group, searched once for setup and once for hold, as the
 capture register's latency less the launch register's. A positive skew
-(capture later) gives setup margin and takes hold margin. There are 510
-register pairs from the top into each slice and 78 from each slice into the
-top. No ``hclk`` path crosses a slice boundary.
+(capture later) gives setup margin and takes hold margin. There are 551
+register pairs from the top into each slice and 77 from each slice into the
+top (76 from ``u_slice3``). No ``hclk`` path crosses a slice boundary.
 
-.. list-table:: Clock skew across the slice boundary, ns, range and worst (R13)
+.. list-table:: Clock skew across the slice boundary, ns, range and worst (R18)
    :header-rows: 1
 
    * - placement
@@ -238,56 +240,57 @@ top. No ``hclk`` path crosses a slice boundary.
      - fast corner
    * - ``u_slice0``
      - top to slice
-     - -0.337 to +0.352, worst +0.352
-     - -0.129 to +0.176, worst +0.176
+     - -0.546 to +0.233, worst -0.546
+     - -0.195 to +0.150, worst -0.195
    * - ``u_slice0``
      - slice to top
-     - -0.366 to +0.311, worst -0.366
-     - -0.174 to +0.265, worst +0.265
+     - -0.448 to +0.460, worst +0.460
+     - -0.218 to +0.158, worst -0.218
    * - ``u_slice1``
      - top to slice
-     - -0.619 to +0.092, worst -0.619
-     - -0.190 to +0.121, worst -0.190
+     - -0.749 to +0.057, worst -0.749
+     - -0.268 to +0.088, worst -0.268
    * - ``u_slice1``
      - slice to top
-     - -0.116 to +0.517, worst +0.517
-     - -0.131 to +0.153, worst +0.153
+     - -0.228 to +0.664, worst +0.664
+     - -0.129 to +0.232, worst +0.232
    * - ``u_slice2``
      - top to slice
-     - -0.328 to +0.368, worst +0.368
-     - -0.110 to +0.199, worst +0.199
+     - -0.628 to +0.162, worst -0.628
+     - -0.242 to +0.103, worst -0.242
    * - ``u_slice2``
      - slice to top
-     - -0.399 to +0.423, worst +0.423
-     - -0.201 to +0.306, worst +0.306
+     - -0.350 to +0.543, worst +0.543
+     - -0.158 to +0.206, worst +0.206
    * - ``u_slice3``
      - top to slice
-     - -0.471 to +0.248, worst -0.471
-     - -0.145 to +0.167, worst +0.167
+     - -0.862 to -0.070, worst -0.862
+     - -0.300 to +0.044, worst -0.300
    * - ``u_slice3``
      - slice to top
-     - -0.254 to +0.370, worst +0.370
-     - -0.170 to +0.109, worst -0.170
+     - -0.107 to +0.776, worst +0.776
+     - -0.091 to +0.264, worst +0.264
 
-After the late change (R13) no figure in these tables moves by more than
-0.009 ns.
+After the late change (R18) no figure in these tables moves by more than
+0.033 ns.
 
-These figures are set by four things.
+These figures are set by four things (R18, slow corner unless named).
 
-* The chain at the root of the top's register tree puts 1.61 ns of the top's
-  3.77 ns ahead of the tree (slow corner). The ungated registers below it
-  span only 0.245 ns.
+* The chain at the root of the top's register tree, twelve ``sg13g2_buf_16``
+  (``delaybuf_105_clk`` to ``delaybuf_116_clk``), puts 1.34 ns of the top's
+  3.51 ns ahead of the tree (0.60 ns at the fast corner). The top's 4,919
+  ungated registers below it span only 0.290 ns.
 * The gated branches set the top's spread. The gather clock gate
   (``u_seq.u_gather_gate``) clocks the 256 gather registers (``gb_data``),
-  which span 3.203 to 3.910 ns and hold the top's earliest register. The
-  latest registers are those of ``u_ctx.g_entry[0]``, at 4.053 ns, with 21
-  delay buffers on their path, ten of them in front of their gate alone.
-* The SRAM branch of each slice runs 0.98 ns ahead of the slice's registers
-  at the slow corner (0.44 ns at the fast corner).
+  which span 2.705 to 3.272 ns and hold the top's earliest register. The
+  latest registers are those of ``u_status.g_bank[1].g_row[1]``, at 3.931 ns,
+  behind ``delaybuf_0_clk`` and ``delaybuf_1_clk``.
+* The SRAM branch of each slice runs 0.95 ns ahead of the slice's registers
+  (0.43 ns at the fast corner).
 * The slice pins are balanced by ``slice_clocks.tcl`` on the placed design,
-  before routing. In the routed design ``u_slice1`` is reached 0.28 ns
+  before routing. In the routed design ``u_slice3`` is reached 0.30 ns
   earlier than ``u_slice0``, so the slices' mean register clocks span
-  3.409 to 3.700 ns, and ``u_slice1`` has the largest skews across its
+  2.900 to 3.216 ns, and ``u_slice3`` has the largest skews across its
   boundary.
 
 The clock tree takes about half of the top's own power and a fifth of the
@@ -425,14 +428,19 @@ must arrive between the minimum and the maximum, and an output leaves the top
 at most the maximum of the next cycle and asks no hold beyond the minimum.
 The margins are those of flat timing of both levels in the four placements
 (``scripts/timing/flat_sta.py``, functional mode, the worse of the slow and
-fast corners, runs R12, the same in R13), each the least over the group's ports, as
+fast corners, run R18), each the least over the group's ports, as
 ``scripts/reports/budget_margins.py`` prints them from that run's tables.
-These margins are of the depth-12 design of release 1.0, and every budget
-holds in R12 and R13. In flat timing of the depth-8 design (R18) every budget
-holds but one: the minimum output budget of ``scan_out[3]`` in ``u_slice1``
-and ``u_slice3``, whose chains reach the top's ``scan_out`` ports through one
-output buffer, is missed by up to 0.226 ns at the slow corner (0.219 ns after
-the late change). The table below has not been rewritten from R18's tables. The top's last repair round pads each slice input that
+Five output pins miss their minimum budget, all at the slow corner and one
+also at the fast corner; no path fails, since the top's sign-off holds them.
+``scan_out[3]`` of ``u_slice1`` (-0.113 ns) and ``scan_out[1]`` to ``[3]`` of
+``u_slice3`` (-0.015, -0.082 and -0.226 ns, and -0.033 ns at the fast corner)
+reach the top's ``scan_out`` ports through one output buffer each, so the hold
+that those ports ask reaches back to the slice's driver beyond the slice's
+0 ns. ``res_data[11]`` of ``u_slice3`` (-0.014 ns) feeds ``u_seq.gb_data[203]``,
+whose clock the top's last repair round delays by four buffers to keep the
+port skew within sign-off's bound. After the late change the misses are
+0.106; 0.008, 0.075, 0.219 and 0.029; and 0.008 ns. In R12 and R13, the
+depth-12 design, every budget held. The top's last repair round pads each slice input that
 would reach its slice less than 0.1 ns after the slice's mean register clock
 with a delay cell (``flow/pacaya_rpe/budget_pad.tcl``), which is what keeps
 the minimum of the command and chain inputs.
@@ -454,58 +462,58 @@ the minimum of the command and chain inputs.
      - 0 / 4.5
      - 1.1 mm of buffered wire from the spine, 2.4 ns for clock skew and
        detours
-     - +1.693 / +0.096
-     - +0.651 / +0.094
-     - +1.075 / +0.080
-     - +0.809 / +0.092
+     - +1.684 / +0.120
+     - +1.281 / +0.153
+     - +1.986 / +0.128
+     - +1.170 / +0.180
    * - ``res_ready``
      - in
      - 0 / 4.5
      - as the commands
-     - +1.340 / +0.471
-     - +0.036 / +0.807
-     - +1.360 / +0.444
-     - +0.200 / +0.752
+     - +0.837 / +0.459
+     - +0.775 / +0.508
+     - +0.772 / +0.493
+     - +0.667 / +0.538
    * - ``rst_n``
      - in
      - 0 / 4.5
      - released like a command input
-     - +2.729 / +0.440
-     - +1.938 / +0.698
-     - +2.315 / +0.562
-     - +2.093 / +0.648
+     - +1.902 / +0.662
+     - +1.220 / +0.873
+     - +2.020 / +0.679
+     - +1.098 / +0.912
    * - ``scan_in`` (functional mode)
      - in
      - 0 / 5.5
      - up to 1.5 mm from the north test ports (R07)
-     - +0.249 / +0.117
-     - +0.653 / +0.143
-     - +0.718 / +0.127
-     - +0.871 / +0.115
+     - +0.589 / +0.134
+     - +0.540 / +0.128
+     - +0.484 / +0.160
+     - +0.427 / +0.162
    * - ``res_data``, ``res_err``
      - out
      - 0 / 4.0
      - the command wire back to the gather register
-     - +2.070 / +0.135
-     - +1.861 / +0.130
-     - +1.936 / +0.015
-     - +2.124 / +0.212
+     - +2.565 / +0.223
+     - +2.516 / +0.099
+     - +2.072 / +0.016
+     - +2.802 / -0.014
    * - ``res_valid``
      - out
      - 0 / 6.0
      - the join into the gather clock gate's early enable (R06, R08)
-     - +0.853 / +0.163
-     - +0.464 / +0.291
-     - +0.974 / +0.141
-     - +0.708 / +0.225
+     - +1.622 / +0.108
+     - +0.978 / +0.282
+     - +1.863 / +0.009
+     - +1.450 / +0.140
    * - ``scan_out`` (functional mode)
      - out
      - 0 / 5.0
      - up to 1.5 mm to the north test ports (R07)
-     - +1.047 / +0.300
-     - +1.985 / +0.038
-     - +0.940 / +0.351
-     - +1.871 / +0.130
+     - +0.966 / +0.163
+     - +1.907 / -0.113
+     - +1.170 / +0.129
+     - +1.987 / -0.226
 
 In shift mode the scan ports have 0 / 15 ns and every other port keeps its
 functional window.

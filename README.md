@@ -78,18 +78,25 @@ none over 1.25 ns).
 
 Flat timing (`scripts/timing/flat_sta.py`, lines 11 and 12) fails, and is a
 listed miss. Setup and hold across both levels pass: +0.170 / +0.052 ns, and
-+0.001 / +0.052 ns after the late change. The slice budgets miss on one pin:
-`scan_out[3]` of `u_slice1` and `u_slice3` misses its minimum output budget
-by up to 0.113 and 0.226 ns at the slow corner, and by 0.033 ns at the fast
-corner in `u_slice3` (0.106, 0.219 and 0.029 ns after the late change).
-Those two pins end slice chains that drive the top's `scan_out` ports through
-an output buffer alone, so the hold that the top's ports ask reaches back into
-the slice beyond the slice's own promise of 0 ns. The top's own sign-off holds
-those paths (output hold at least +0.114 ns, at the fast corner), so no path
-fails, but the budget, which the specification sets, does not hold. The fix,
-hold delay between those slice pins and the ports in the top's resize-only
-rounds as `flow/pacaya_rpe/budget_pad.tcl` already gives slice inputs, is not
-made. Every other budget of the four placements holds.
++0.001 / +0.052 ns after the late change. Five slice output pins miss their
+minimum budget (integration notes, Slice port budgets), by up to 0.226 ns at
+the slow corner and 0.033 ns at the fast corner (0.219 and 0.029 ns after the
+late change):
+
+- `scan_out[3]` of `u_slice1` and `scan_out[1]` to `[3]` of `u_slice3` end
+  slice chains that drive the top's `scan_out` ports through one output
+  buffer, so the hold that those ports ask reaches back into the slice beyond
+  the slice's own promise of 0 ns.
+- `res_data[11]` of `u_slice3` (0.014 ns) feeds `u_seq.gb_data[203]`, whose
+  clock the fourth repair round delayed by four buffers to meet sign-off's
+  port skew.
+
+The top's own sign-off holds these paths (output hold at least +0.114 ns, at
+the fast corner), so no path fails, but the budgets, which the specification
+sets, do not hold there. The fix, hold delay between those slice pins and
+their loads in the top's resize-only rounds as
+`flow/pacaya_rpe/budget_pad.tcl` already gives slice inputs, is not made.
+Every other budget of the four placements holds.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -100,7 +107,7 @@ made. Every other budget of the four placements holds.
 | slice setup / hold slack, all corners and modes | 0 or more | +0.170 / +0.040 ns; after the late change +0.001 / +0.031 ns | R18 |
 | top setup / hold slack, all corners and modes | 0 or more | +0.202 / +0.052 ns; after the late change +0.202 / +0.052 ns | R18 |
 | flat setup / hold slack across both levels | 0 or more | +0.170 / +0.052 ns; after the late change +0.001 / +0.052 ns | R18 |
-| slice port budgets in all four placements | hold | miss on `scan_out[3]` of `u_slice1` and `u_slice3` (minimum output budget, up to -0.226 ns, listed above); every other pin holds | R18 |
+| slice port budgets in all four placements | hold | five output pins miss their minimum budget by up to 0.226 ns (`scan_out` of `u_slice1` and `u_slice3`, `res_data[11]` of `u_slice3`; listed above); every other pin holds | R18 |
 | slice IR drop | 1.5% | 0.25%, 0.25% after the late change | R18 |
 | top IR drop | 1.5% | 0.55% , 0.55% after the late change | R18 |
 | slice DRC, LVS | clean | clean, before and after the late change | R18 |

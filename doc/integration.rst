@@ -578,7 +578,7 @@ antenna data, and only the inputs named in ``views.sh`` may do so: ``test_mode``
 of the slice, and ``hburst``, ``hprot``, ``htrans[0]`` and ``hwdata[31:16]``
 of the top, which the AHB-Lite slave ignores.
 
-.. list-table:: Largest antenna areas per port group in um2 (netlists of run R13)
+.. list-table:: Largest antenna areas per port group in um2 (hand-off views of run R18, as signed off)
    :header-rows: 1
    :widths: 12 42 10 18 18
 
@@ -601,11 +601,11 @@ of the top, which the AHB-Lite slave ignores.
      - ``cmd_*``
      - in
      - 0.1807
-     - 2.0154 (diode on five pins)
+     - 2.0154 (diode on eight pins)
    * - ``rpe_slice``
      - ``scan_en``
      - in
-     - 1.4508
+     - 0.7254
      - none
    * - ``rpe_slice``
      - ``scan_in``
@@ -625,23 +625,23 @@ of the top, which the AHB-Lite slave ignores.
    * - ``pacaya_rpe``
      - ``rst_n``, ``hresetn``
      - in
-     - 0.1807
-     - none
+     - 0.2132
+     - 2.0154 (diode on ``rst_n``)
    * - ``pacaya_rpe``
      - ``s_axis_*``
      - in
-     - 0.1807
-     - 2.0154 (diode on eleven pins)
+     - 0.2132
+     - 6.0462 (diodes on 22 pins)
    * - ``pacaya_rpe``
      - ``desc_*``
      - in
-     - 0.2132
-     - none
+     - 0.1807
+     - 2.0154 (diode on three pins)
    * - ``pacaya_rpe``
      - ``m_axis_tready``, ``sts_ready``
      - in
      - 0.1807
-     - none
+     - 2.0154 (diode on ``sts_ready``)
    * - ``pacaya_rpe``
      - AHB-Lite (``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
        ``hwdata``, ``hready``)
@@ -651,13 +651,13 @@ of the top, which the AHB-Lite slave ignores.
    * - ``pacaya_rpe``
      - ``scan_en``, ``test_mode``
      - in
-     - 0.2132
+     - 0.3146
      - none
    * - ``pacaya_rpe``
      - ``scan_in``
      - in
      - 0.7254
-     - 2.0154 (diode on two pins)
+     - 2.0154 (diode on one pin)
    * - ``pacaya_rpe``
      - ``m_axis_*``, ``sts_*``, ``s_axis_tready``, ``desc_ready``
      - out

@@ -91,8 +91,9 @@ late change):
   clock the fourth repair round delayed by four buffers to meet sign-off's
   port skew.
 
-The top's own sign-off holds these paths (output hold at least +0.114 ns, at
-the fast corner), so no path fails, but the budgets, which the specification
+The top's own sign-off holds these paths (output hold of the scan paths at
+least +0.114 ns, hold of the whole top at least +0.052 ns, both at the fast
+corner), so no path fails, but the budgets, which the specification
 sets, do not hold there. The fix, hold delay between those slice pins and
 their loads in the top's resize-only rounds as
 `flow/pacaya_rpe/budget_pad.tcl` already gives slice inputs, is not made.
@@ -109,7 +110,7 @@ Every other budget of the four placements holds.
 | flat setup / hold slack across both levels | 0 or more | +0.170 / +0.052 ns; after the late change +0.001 / +0.052 ns | R18 |
 | slice port budgets in all four placements | hold | five output pins miss their minimum budget by up to 0.226 ns (`scan_out` of `u_slice1` and `u_slice3`, `res_data[11]` of `u_slice3`; listed above); every other pin holds | R18 |
 | slice IR drop | 1.5% | 0.25%, 0.25% after the late change | R18 |
-| top IR drop | 1.5% | 0.55% , 0.55% after the late change | R18 |
+| top IR drop | 1.5% | 0.55%, 0.55% after the late change | R18 |
 | slice DRC, LVS | clean | clean, before and after the late change | R18 |
 | top DRC, LVS, antennas | clean | clean, before and after the late change (the kit's deck with its extra rules, LVS with the slices as black boxes signed off on their own) | R18 |
 | late change: instances added, removed, resized or moved | at most 2% of 12,069 (241) | 214 added (165 of the detector, 16 at the SRAM column's end, 33 beside far drivers), none removed, resized or moved; the top's round after it changed no cell | R18 |

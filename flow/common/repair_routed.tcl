@@ -129,16 +129,17 @@ if {[info exists ::env(REPAIR_CLOCK_SLEW)]} {
   }
 }
 
-# a resize-only round of the top also pads slice inputs that reach a slice before its minimum
-# input budget
-if {[info exists ::env(REPAIR_SIZE_ONLY)] && [info exists ::env(BUDGET_VIEWS)]} {
-  source [file join [file dirname [info script]] ../pacaya_rpe/budget_pad.tcl]
-}
-
 # a resize-only round works from an extraction close to the final one, so it also brings port
 # registers that the tree clocked far from the rest back towards their mean
 if {[info exists ::env(REPAIR_SIZE_ONLY)] && [info exists ::env(REPAIR_PORT_SKEW)]} {
   source [file join [file dirname [info script]] port_skew.tcl]
+}
+
+# a resize-only round of the top also pads slice inputs that reach a slice before its minimum
+# input budget, and slice outputs of which the top asks more hold than the minimum output budget
+# allows. it follows the port-skew step, whose clock buffers move the top's registers
+if {[info exists ::env(REPAIR_SIZE_ONLY)] && [info exists ::env(BUDGET_VIEWS)]} {
+  source [file join [file dirname [info script]] ../pacaya_rpe/budget_pad.tcl]
 }
 
 # in the slice, nets between the bands run around the SRAM column, far longer than the straight

@@ -732,8 +732,24 @@ corners against its budget, counted from the slice's clock pin plus the mean
 register clock arrival that the slice's views give for the corner, and puts
 a delay cell in front of each input with less than 0.1 ns
 (``flow/pacaya_rpe/budget_pad.tcl``); the 0.1 ns covers the difference to
-flat timing, which read up to 0.047 ns less on R10's top. In R12 it padded
-144 inputs, and flat timing finds every budget held in the four placements.
+flat timing, which read up to 0.047 ns less on R10's top.
+
+The minimum output delay of 0 holds the top in the same way: it may ask no
+hold of a slice output beyond the slice's mean register clock plus the hold
+uncertainty. The top's own sign-off does not see this bound either. A slice
+output that drives one of the top's ``scan_out`` ports through an output
+buffer, or a register that the top clocks later than the slice, can ask more:
+in R18 four chain outputs of ``u_slice1`` and ``u_slice3`` and one result bit
+asked up to 0.226 ns more, with the top's own hold met. The same round
+therefore measures every slice output at both corners, as the hold that the
+top's paths ask at the pin (their arrival there less their hold slack), and
+puts a delay cell between the pin and the top's loads where less than 0.1 ns
+is left and both the maximum budget and the top's setup slack have room for
+it. The round runs this step after it has moved the clocks of early port
+registers (``flow/common/port_skew.tcl``), which changes what the top's
+registers ask. In R20 the step padded no input and 13 outputs, and flat
+timing finds every budget held in the four placements, with at least
++0.106 ns.
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,7 @@ second 256-bit stream. It is built in IHP SG13G2 at 133 MHz as four placements
 of one hardened parity slice (`rpe_slice`, four two-port SRAMs each) inside the
 top `pacaya_rpe`.
 
-![routed top](runs/r18_pacaya_rpe_routed.png)
+![routed top](runs/r20_pacaya_rpe_routed.png)
 
 The design is specified in `doc/specification.rst`, its ports and registers in
 `doc/interface.rst`, and the review of its plan in `doc/design_review.rst`.
@@ -23,103 +23,64 @@ netlist by the specification's rules and are fixed in the locked limits: the
 slice is 1,066.56 x 850.50 um and the die 2,591.04 x 2,003.40 um. Release 1.1
 adds spare-cell islands at both levels (specification, Spare cells), a data
 transition limit of 1.25 ns in both levels' SDC, antenna areas on every pin of
-both abstracts, and the flat clock-tree and electrical-margin reports.
+both abstracts, the flat clock-tree, clock-power and electrical-margin
+reports, and hold delay that the top's last repair rounds put behind slice
+outputs of which the top asks more hold than their budget allows
+(specification, Slice port budgets).
 
-All four configurations are signed off at this depth, before and after the
-late change, with `signoff run` and `signoff run --release`, in run R18
-(`runs/index.rst`). R18 is not one uninterrupted `make signoff` from a clean
-checkout, which this tree has not had:
-
-- `make -k -j3 signoff THREADS=8` on a fresh clone of commit 7db7b7b with an
-  empty build folder built the slice, signed it off, and built the top
-  through three repair rounds to its routed GDS. The late change's scripts of
-  commits 2ea7b19 and 50ef6c9 were pulled in while it ran, and the slice's
-  late change, its views and sign-offs ran by hand in the clone with the
-  make's commands.
-- All runs stopped at about 10:15 and the work went on in the same clone and
-  build folder. The limits now locked were copied in (commit ab33837) and
-  the slice's two configurations were signed off again against them.
-- The top's sign-off of the third round's database failed setup (-0.154 ns),
-  port skew, crossings and parasitics. Commits aae2101, 032ea25 and 7979637
-  added a fourth, resize-only repair round to the top (`make signoff` runs it
-  as the top's last round), which ran by hand on the third round's database.
-  The top's late-change round, both top sign-offs, the `--release` runs, the
-  own checks and `make handoff` then ran in the clone at commit 7979637.
-
-So every stage of R18 before the top's fourth round ran the scripts of
-7db7b7b, 2ea7b19 or 50ef6c9, and the fourth round and everything after it
-ran those of 7979637, whose design and flow are those of this commit. A
-fresh `make signoff` of this tree would run the new scripts in every round of
-the top (the new port-skew walk in the third, `net_mend.tcl` in all four),
-so its top would differ in detail from R18's. It has not been run: at R18's
-stage times it takes about seven hours here.
+Run R20 (`runs/index.rst`) is one `make -k -j3 signoff THREADS=10` on a fresh
+clone of commit d9de5ae, whose design, constraints and flow are those of this
+commit, with an empty build folder. It built both levels from the sources to
+GDS, the late change and the top closed again after it, signed off all four
+configurations with `--record`, and ran the `own-checks` target, in 4 h 4 min
+(18:15 to 22:19; the slice took 30 minutes to its views, the top's synthesis
+to detailed route 65 minutes, its four repair rounds 55 and the own checks
+46). The
+`--release` runs and `make handoff` ran in the same clone after it, with the
+same commit.
 
 | configuration | `signoff run --record` | `--release` | run |
 |---|---|---|---|
-| `rpe_slice` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | R18 |
-| `rpe_slice_eco` (after the late change) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | R18 |
-| `pacaya_rpe` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | R18 |
-| `pacaya_rpe_eco` (closed again after the late change) | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 32 passed | R18 |
+| `rpe_slice` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | R20 |
+| `rpe_slice_eco` (after the late change) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | R20 |
+| `pacaya_rpe` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | R20 |
+| `pacaya_rpe_eco` (closed again after the late change) | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 32 passed | R20 |
 
-The own checks of R18 ran by hand in the clone, each line of
-`scripts/own_checks.txt` once its inputs existed (the `own-checks` target,
-which ends `make signoff`, has not run as a whole; `runs/r18_own_checks.txt`
-lists each line's result). 30 of the 32 lines pass:
-the four-state reset check at both levels with and without the change, the
-scan flush of every chain (4 in the slice, 28 at the top, 1,712 cycles), the
-DC current density (worst 0.482 of the limit in the slice, 0.515 after the
+The make's `own-checks` target ran all 32 lines of `scripts/own_checks.txt`
+and every one passed (`runs/r20_own_checks.txt`): the four-state reset check
+at both levels with and without the change, the scan flush of every chain (4
+in the slice, 28 at the top, 1,712 cycles), flat timing across both levels
+with every slice budget held in the four placements, the clock-tree reports,
+the DC current density (worst 0.482 of the limit in the slice, 0.515 after the
 change, 0.456 at the top), the floorplan checks (56.1%; slice chains of at
 most 565 flops, twelve top chains of at most 561, 20 um channels), the spare
 check (every register within 187.2 um of a spare of each kind in the slice,
-165.3 um at the top), the strict antenna check (no item over 220; the top's
-worst is 202.6), the clock-tree report and the electrical reports (at the
-top 7,906 input pins over 0.5 ns of slew at the slow corner, 8 over 1.0 ns and
-none over 1.25 ns).
-
-Flat timing (`scripts/timing/flat_sta.py`, lines 11 and 12) fails, and is a
-listed miss. Setup and hold across both levels pass: +0.170 / +0.052 ns, and
-+0.001 / +0.052 ns after the late change. Five slice output pins miss their
-minimum budget (integration notes, Slice port budgets), by up to 0.226 ns at
-the slow corner and 0.033 ns at the fast corner (0.219 and 0.029 ns after the
-late change):
-
-- `scan_out[3]` of `u_slice1` and `scan_out[1]` to `[3]` of `u_slice3` end
-  slice chains that drive the top's `scan_out` ports through one output
-  buffer, so the hold that those ports ask reaches back into the slice beyond
-  the slice's own promise of 0 ns.
-- `res_data[11]` of `u_slice3` (0.014 ns) feeds `u_seq.gb_data[203]`, whose
-  clock the fourth repair round delayed by four buffers to meet sign-off's
-  port skew.
-
-The top's own sign-off holds these paths (output hold of the scan paths at
-least +0.114 ns, hold of the whole top at least +0.052 ns, both at the fast
-corner), so no path fails, but the budgets, which the specification
-sets, do not hold there. The fix, hold delay between those slice pins and
-their loads in the top's resize-only rounds as
-`flow/pacaya_rpe/budget_pad.tcl` already gives slice inputs, is not made.
-Every other budget of the four placements holds.
+165.3 um at the top), the strict antenna check (no item in the slice; at the
+top 16 items, the worst ratio 202.6, none over 220) and the electrical
+reports (at the top 7,968 input pins over 0.5 ns of slew at the slow corner,
+10 over 1.0 ns and none over 1.25 ns).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cycles per sustained 8+2 unit | at most 600 | 590 | R18 |
-| drain latency, uncontended | at most 12 cycles | 11 | R18 |
-| throughput at OUT_DEPTH 4, 8, 12 | unchanged | 590, 590, 590 (`tests/throughput.py` at commit ab33837) | R18 |
-| slice utilization at floorplan | 56% | 56.1% | R18 |
-| slice setup / hold slack, all corners and modes | 0 or more | +0.170 / +0.040 ns; after the late change +0.001 / +0.031 ns | R18 |
-| top setup / hold slack, all corners and modes | 0 or more | +0.202 / +0.052 ns; after the late change +0.202 / +0.052 ns | R18 |
-| flat setup / hold slack across both levels | 0 or more | +0.170 / +0.052 ns; after the late change +0.001 / +0.052 ns | R18 |
-| slice port budgets in all four placements | hold | five output pins miss their minimum budget by up to 0.226 ns (`scan_out` of `u_slice1` and `u_slice3`, `res_data[11]` of `u_slice3`; listed above); every other pin holds | R18 |
-| slice IR drop | 1.5% | 0.25%, 0.25% after the late change | R18 |
-| top IR drop | 1.5% | 0.55%, 0.55% after the late change | R18 |
-| slice DRC, LVS | clean | clean, before and after the late change | R18 |
-| top DRC, LVS, antennas | clean | clean, before and after the late change (the kit's deck with its extra rules, LVS with the slices as black boxes signed off on their own) | R18 |
-| late change: instances added, removed, resized or moved | at most 2% of 12,069 (241) | 214 added (165 of the detector, 16 at the SRAM column's end, 33 beside far drivers), none removed, resized or moved; the top's round after it changed no cell | R18 |
-| die outline, ratio about 1.3 | fixed at RTL freeze | 2,591.04 x 2,003.40 um, 1.29; slice 1,066.56 x 850.50 um | R17, R18 |
-| channels between stacked slices | at most 40 um | 20 um | R18 |
-| slice cells | about 15,000 (first estimate) | 13,142 synthesized, 18,128 placed | R18 |
-| top's own cells | 17,000 (first estimate), 39,000 (corrected plan) | 39,022 synthesized (30,431 logic cells), 47,817 placed | R18 |
-| block power, workload at the typical corner | no target | 322.0 mW, of which 233.1 mW in the four slices | R18 |
-| line and branch coverage | 90% | 100% and 100% (slice), 100% and 99.4% (top) | R18 |
+| cycles per sustained 8+2 unit | at most 600 | 590 | R20 |
+| drain latency, uncontended | at most 12 cycles | 11 | R20 |
+| throughput at OUT_DEPTH 4, 8, 12 | unchanged | 590, 590, 590 (`make throughput` in R20's clone) | R20 |
+| slice utilization at floorplan | 56% | 56.1% | R20 |
+| slice setup / hold slack, all corners and modes | 0 or more | +0.170 / +0.040 ns; after the late change +0.001 / +0.031 ns | R20 |
+| top setup / hold slack, all corners and modes | 0 or more | +0.168 / +0.048 ns; after the late change +0.205 / +0.049 ns | R20 |
+| flat setup / hold slack across both levels | 0 or more | +0.168 / +0.048 ns; after the late change +0.001 / +0.048 ns | R20 |
+| slice port budgets in all four placements | hold | all hold; least margin +0.106 ns (`u_slice1` `res_data[34]`, minimum, fast corner), +0.109 ns after the late change | R20 |
+| slice IR drop | 1.5% | 0.25%, 0.25% after the late change | R20 |
+| top IR drop | 1.5% | 0.55%, 0.55% after the late change | R20 |
+| slice DRC, LVS | clean | clean, before and after the late change | R20 |
+| top DRC, LVS, antennas | clean | clean, before and after the late change (the kit's deck with its extra rules, LVS with the slices as black boxes signed off on their own) | R20 |
+| late change: instances added, removed, resized or moved | at most 2% of 12,069 (241) | 214 added (165 of the detector, 16 at the SRAM column's end, 33 beside far drivers), none removed, resized or moved; the top's round after it resized 1 cell | R20 |
+| die outline, ratio about 1.3 | fixed at RTL freeze | 2,591.04 x 2,003.40 um, 1.29; slice 1,066.56 x 850.50 um | R17, R20 |
+| channels between stacked slices | at most 40 um | 20 um | R20 |
+| slice cells | about 15,000 (first estimate) | 13,142 synthesized, 18,128 placed | R20 |
+| top's own cells | 17,000 (first estimate), 39,000 (corrected plan) | 39,022 synthesized (30,431 logic cells), 47,826 placed | R20 |
+| block power, workload at the typical corner | no target | 322.0 mW, of which 233.1 mW in the four slices | R20 |
+| line and branch coverage | 90% | 100% and 100% (slice), 100% and 99.4% (top) | R20 |
 
 The late change leaves the slice 0.001 ns of setup slack, on the path from
 `c2_use_last` to `drain_out0[20]`, which had +0.247 ns as signed off
@@ -128,8 +89,8 @@ registers has no setup margin left there.
 
 The hand-off views of both levels, as signed off and after the late change,
 were built by `make handoff` (GDS, LEF, Liberty at the slow, typical and fast
-corners, netlist, SPEF and the SDC of each mode) from R18's databases.
-`runs/signoff.csv` holds the figures of R18's four `--record` sign-offs.
+corners, netlist, SPEF and the SDC of each mode) from R20's databases.
+`runs/signoff.csv` holds the figures of R20's four `--record` sign-offs.
 
 The top's rtl check does not prove 6 of its compare points:
 `u_ctx.g_entry[0..3].op[3]` and `u_egress.entry_op[0..1][3]`. It covers them
@@ -229,12 +190,13 @@ with its constraint, placement, supply and floorplan checks, and `signoff run
 --early` at both levels.
 
 `make -j3 signoff` rebuilds every level from the sources to GDS and signs each
-off (with `-j3` the top starts beside the slice's sign-off and late change; R13
-took 4 h 51 min from the clone to the last sign-off at 8 threads): the slice and its repair stage on the routed layout
+off (with `-j3` the top starts beside the slice's sign-off and late change; R20
+took 3 h 45 min from the clone to the end of the own checks at 10 threads on
+this machine's 15 cores): the slice and its repair stage on the routed layout
 (`flow/common/repair_routed.sh`, two rounds), its views, the top and its repair
-stage (four rounds, the last two of which only resize, pad slice inputs to
-their minimum budget, `flow/pacaya_rpe/budget_pad.tcl`, and give early port
-registers clock buffers of their own; every round also wires again the nets
+stage (four rounds, the last two of which only resize, give early port
+registers clock buffers of their own, and then pad slice inputs and outputs
+to their minimum budgets, `flow/pacaya_rpe/budget_pad.tcl`; every round also wires again the nets
 that `flow/common/net_mend.tcl` finds), then the late change on the slice
 (`flow/rpe_slice/eco.sh`), its views and the top closed again with them in
 one more such round. `signoff run` judges
@@ -254,7 +216,7 @@ top-place`, `make throughput`, `make cases`.
 
 The draws of `signoff run --only mutants` on the committed RTL leave these
 survivors (top: 28 of 30 caught, 18 of 20 in control logic; slice: 30 of 30
-and 17 of 20; slice with the late change: 30 of 30 and 17 of 20; runs R17, and the same survivors of both slices in R18).
+and 17 of 20; slice with the late change: 30 of 30 and 17 of 20; runs R17, and the same survivors at both levels in R18 and R20).
 No mutant of the late change's own logic survived. Each changes no behaviour at the ports, for the reason given,
 so no test can catch it.
 

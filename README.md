@@ -36,8 +36,9 @@ configurations with `--record`, and ran the `own-checks` target, in 4 h 4 min
 (18:15 to 22:19; the slice took 30 minutes to its views, the top's synthesis
 to detailed route 65 minutes, its four repair rounds 55 and the own checks
 46). The
-`--release` runs and `make handoff` ran in the same clone after it, with the
-same commit.
+`--release` runs (each with an `--out` of its own) ran in the same clone beside
+the make, once the make had signed off each configuration, and `make handoff`
+and `make throughput` after it.
 
 | configuration | `signoff run --record` | `--release` | run |
 |---|---|---|---|

@@ -37,7 +37,7 @@ configurations with `--record`, and ran the `own-checks` target, in 4 h 4 min
 to detailed route 65 minutes, its four repair rounds 55 and the own checks
 46). The
 `--release` runs (each with an `--out` of its own) ran in the same clone beside
-the make, once the make had signed off each configuration, and `make handoff`
+the make, each once its configuration's final database existed, and `make handoff`
 and `make throughput` after it.
 
 | configuration | `signoff run --record` | `--release` | run |

@@ -360,361 +360,6 @@ slice port budgets again.
   line with the others; it has the largest skews across its boundary (R18).
   This lowers skew, not power.
 
-AHB-Lite slave and the interrupt are on the west edge, and the scan ports
-are on the north edge. The ports, formats and registers are specified in the
-Pacaya-RPE interface.
-
-Pins
-----
-
-The pins of the south and north edges are on Metal2 and Metal4, those of the
-west edge on Metal3. Positions are measured from the die's south-west corner
-(runs R08).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 50 34
-
-   * - edge
-     - pins
-     - position
-   * - south
-     - ``s_axis_*``, ``desc_*`` (ingress)
-     - x 539 to 1,324 um, west of the spine's middle
-   * - south
-     - ``clk``, ``rst_n``
-     - x 1,324 to 1,326 um, the spine's middle
-   * - south
-     - ``m_axis_*``, ``sts_*`` (egress)
-     - x 1,364 to 2,244 um, east of the spine's middle
-   * - west
-     - ``hclk``, ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``,
-       ``hsize``, ``hburst``, ``hprot``, ``hwdata``, ``hready``,
-       ``hrdata``, ``hreadyout``, ``hresp``, ``irq``
-     - y 33 to 252 um, beside the south band
-   * - north
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - x 1,125 to 1,563 um, the spine's north end
-
-Clocks and resets
------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
-
-   * - port
-     - requirement
-   * - ``clk``
-     - engine clock, 133 MHz (7.5 ns) in functional mode, 25 MHz in scan
-       shift
-   * - ``hclk``
-     - AHB-Lite clock, 100 MHz (10 ns) in functional mode, 25 MHz in scan
-       shift, asynchronous to ``clk``
-   * - ``rst_n``
-     - active low, asserted asynchronously. Its release needs no alignment,
-       since the block synchronizes it to ``clk``.
-   * - ``hresetn``
-     - active low, released synchronously to ``hclk`` as AMBA requires.
-       The AHB slave has no reset synchronizer.
-
-Either reset may be asserted alone while the other domain runs. The outcome is
-given in the Pacaya-RPE interface, section Resets. An engine reset drops every
-strip and drain in flight without a status word, so the DMA must send again
-each descriptor whose status word has not been received. A transfer may be
-offered in the first cycle after either release.
-
-The block is closed with these delays at its ports, which the chip must
-meet:
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - input delay
-     - output delay
-     - driver, load
-   * - streams, descriptors, status (``s_axis_*``, ``desc_*``,
-       ``m_axis_*``, ``sts_*``)
-     - 3.4 ns
-     - 3.0 ns
-     - ``sg13g2_buf_4``, 20 fF
-   * - AHB-Lite, ``irq``
-     - 5.5 ns
-     - 5.5 ns
-     - ``sg13g2_buf_4``, 40 fF
-   * - ``scan_in``, ``scan_out`` (shift mode)
-     - 10 ns
-     - 10 ns
-     - ``sg13g2_buf_4``, 20 fF
-
-The clock uncertainties are given in the Pacaya-RPE specification, section
-Clocks.
-
-Clock tree
-----------
-
-``clk`` enters at the south edge and drives two trees, mostly of
-``sg13g2_buf_16``, built with clusters of eight sinks and a buffer at least
-every 100 um. The first reaches the four slice clock pins and the top's 33
-clock gates. The tree builder counts each slice pin as a sink with the
-insertion delay of the slice's slow Liberty view (``max_clock_tree_path``,
-which is the slice's latest register), and ``flow/pacaya_rpe/slice_clocks.tcl``
-then puts a short chain of buffers in front of each slice pin that arrives
-early; a slice pin is 7 to 11 cells from the top's pin. The second tree
-clocks the top's 4,919 ungated registers. Its root, ``clkbuf_regs_0_clk``, is
-placed behind twelve ``sg13g2_buf_16`` in series (``delaybuf_105_clk`` to
-``delaybuf_116_clk``), which the tree builder adds so that the top's registers
-see the clock as late as the slices' registers. The chain climbs the spine
-from y = 76 um to y = 881 um, and an ungated register is 28 or 29 cells from
-the pin. The gated branches hang off the first tree, where 105 more
-``sg13g2_buf_16`` in chains of up to 21 cells balance the clock gates and the
-slice pins against each other. These counts are of run R20, from
-``scripts/reports/clock_power.py``.
-
-Inside the slice, ``flow/rpe_slice/cts_pre.tcl`` takes the SRAM clock pins
-out of the tree builder's care, and ``flow/rpe_slice/cts_post.tcl`` gives them
-a branch of their own from the port, an ``sg13g2_buf_16`` and one
-``sg13g2_buf_8`` for each band of SRAMs. The SRAMs are therefore clocked
-about 1 ns ahead of the slice's registers at the slow corner, because the
-read path from the SRAMs binds and their inputs need a long hold. The registers are 10 to 13 cells from
-the port, those behind the eight staging clock gates 10, and the slice's only balancing buffers are
-two ``sg13g2_buf_16`` ahead of staging clock gates (R20).
-
-``hclk`` has a tree of its own in the top, with two ``sg13g2_buf_16`` ahead of
-its register root, and reaches no slice.
-
-The figures below come from ``scripts/reports/clock_tree.py``, which times
-both levels flat, with their sign-off netlists and parasitics, in the
-functional mode. The three tables and the four causes below them are of
-run R18, the depth-8 design as signed off, with a slice of 2,302 registers on
-a 1,066.56 x 850.50 um outline. R20's report of the same kind (own-check
-line 13) gives the slow-corner insertion delays of the first table within
-0.006 ns of R18's; its other figures were not compared with these. A latency is counted from the clock
-pin to a register's clock pin, midway between its early and late arrival as
-the sign-off counts it. The top's mean at the slow corner is the 3.51 ns of
-its own sign-off, while that sign-off's skew of 1.226 ns and the slice's
-1.74 ns and 0.641 ns each count one level's registers only (R18).
-
-.. list-table:: Insertion delay from the clock pin, ns, minimum / mean / maximum (R18)
-   :header-rows: 1
-   :widths: 22 12 22 22 22
-
-   * - registers
-     - count
-     - slow corner
-     - fast corner
-     - SRAM clock pins, mean (slow / fast)
-   * - ``clk``, the top's own
-     - 6,246
-     - 2.705 / 3.505 / 3.931
-     - 1.227 / 1.553 / 1.735
-     - none in the top
-   * - ``clk``, ``u_slice0``
-     - 2,302
-     - 3.028 / 3.216 / 3.670
-     - 1.387 / 1.470 / 1.723
-     - 2.263 / 1.040
-   * - ``clk``, ``u_slice1``
-     - 2,302
-     - 2.825 / 3.012 / 3.466
-     - 1.314 / 1.395 / 1.649
-     - 2.058 / 0.965
-   * - ``clk``, ``u_slice2``
-     - 2,302
-     - 2.946 / 3.133 / 3.587
-     - 1.340 / 1.421 / 1.675
-     - 2.179 / 0.991
-   * - ``clk``, ``u_slice3``
-     - 2,302
-     - 2.712 / 2.900 / 3.353
-     - 1.281 / 1.363 / 1.617
-     - 1.946 / 0.933
-   * - ``clk``, both levels together
-     - 15,454
-     - 2.705 / 3.243 / 3.931
-     - 1.227 / 1.469 / 1.735
-     -
-   * - ``hclk``, the top's own
-     - 106
-     - 0.774 / 0.781 / 0.792
-     - 0.334 / 0.338 / 0.343
-     - none
-   * - ``hclk``, the slices
-     - none
-     - no slice register is clocked by ``hclk``
-     -
-     -
-
-A hierarchical pin has no timing point of its own in a flat analysis, so the
-arrival at a slice's ``clk`` pin is given at the slice's first cells, at most
-0.02 ns apart. The slice's own sign-off counts 1.74 ns from its pin, which
-its SDC drives with an ``sg13g2_buf_4``. In place a buffer of the top's tree
-drives the pin, and the slice's registers follow it by 1.45 ns on average at
-the slow corner (0.67 ns at the fast corner; R18).
-
-.. list-table:: Clock arrival at the slice clock pins (R18)
-   :header-rows: 1
-
-   * - placement
-     - cells from the top's pin
-     - slow corner (ns)
-     - fast corner (ns)
-   * - ``u_slice0``
-     - 11
-     - 1.768
-     - 0.802
-   * - ``u_slice1``
-     - 8
-     - 1.583
-     - 0.738
-   * - ``u_slice2``
-     - 10
-     - 1.704
-     - 0.764
-   * - ``u_slice3``
-     - 7
-     - 1.469
-     - 0.705
-
-The skew across the slice boundary is taken on the worst path to each capture
-register of a group, searched once for setup and once for hold, as the
-capture register's latency less the launch register's. A positive skew
-(capture later) gives setup margin and takes hold margin. There are 551
-register pairs from the top into each slice and 77 from each slice into the
-top (76 from ``u_slice3``). No ``hclk`` path crosses a slice boundary.
-
-.. list-table:: Clock skew across the slice boundary, ns, range and worst (R18)
-   :header-rows: 1
-
-   * - placement
-     - direction
-     - slow corner
-     - fast corner
-   * - ``u_slice0``
-     - top to slice
-     - -0.546 to +0.233, worst -0.546
-     - -0.195 to +0.150, worst -0.195
-   * - ``u_slice0``
-     - slice to top
-     - -0.448 to +0.460, worst +0.460
-     - -0.218 to +0.158, worst -0.218
-   * - ``u_slice1``
-     - top to slice
-     - -0.749 to +0.057, worst -0.749
-     - -0.268 to +0.088, worst -0.268
-   * - ``u_slice1``
-     - slice to top
-     - -0.228 to +0.664, worst +0.664
-     - -0.129 to +0.232, worst +0.232
-   * - ``u_slice2``
-     - top to slice
-     - -0.628 to +0.162, worst -0.628
-     - -0.242 to +0.103, worst -0.242
-   * - ``u_slice2``
-     - slice to top
-     - -0.350 to +0.543, worst +0.543
-     - -0.158 to +0.206, worst +0.206
-   * - ``u_slice3``
-     - top to slice
-     - -0.862 to -0.070, worst -0.862
-     - -0.300 to +0.044, worst -0.300
-   * - ``u_slice3``
-     - slice to top
-     - -0.107 to +0.776, worst +0.776
-     - -0.091 to +0.264, worst +0.264
-
-After the late change (R18) no figure in these tables moves by more than
-0.033 ns.
-
-These figures are set by four things (R18, slow corner unless named).
-
-* The chain at the root of the top's register tree, twelve ``sg13g2_buf_16``
-  (``delaybuf_105_clk`` to ``delaybuf_116_clk``), puts 1.34 ns of the top's
-  3.51 ns ahead of the tree (0.60 ns at the fast corner). The top's 4,919
-  ungated registers below it span only 0.290 ns.
-* The gated branches set the top's spread. The gather clock gate
-  (``u_seq.u_gather_gate``) clocks the 256 gather registers (``gb_data``),
-  which span 2.705 to 3.272 ns and hold the top's earliest register. The
-  latest registers are those of ``u_status.g_bank[1].g_row[1]``, at 3.931 ns,
-  behind ``delaybuf_0_clk`` and ``delaybuf_1_clk``.
-* The SRAM branch of each slice runs 0.95 ns ahead of the slice's registers
-  (0.43 ns at the fast corner).
-* The slice pins are balanced by ``slice_clocks.tcl`` on the placed design,
-  before routing. In the routed design ``u_slice3`` is reached 0.30 ns
-  earlier than ``u_slice0``, so the slices' mean register clocks span
-  2.900 to 3.216 ns, and ``u_slice3`` has the largest skews across its
-  boundary.
-
-The clock tree takes about half of the top's own power and a fifth of the
-slice's, from the power check of each level's sign-off (typical corner, on
-the workload, run R20). ``scripts/reports/clock_power.py`` splits it: it
-walks each tree in the sign-off's routed database from the clock port through
-buffers and inverters, and sums the power check's figures of the cells that
-it finds. The ungated tree is everything ahead of a clock gate: at the top the
-first tree to the slice pins and the clock gates as well as the register tree.
-The balancing buffers are the tree builder's ``delaybuf_*`` cells, wherever
-they stand.
-
-.. list-table:: Clock power (R20, ``scripts/reports/clock_power.py``)
-   :header-rows: 1
-
-   * - figure
-     - ``pacaya_rpe``, own cells
-     - ``rpe_slice``
-   * - power of the level (mW)
-     - 88.9 (322.0 with the four slices)
-     - 58.3, of which 25.1 in the SRAMs
-   * - clock trees (mW)
-     - 43.9, 49.4% of 88.9 (``hclk`` 0.5)
-     - 12.2, 20.9% of 58.3 (36.6% of the 33.2 outside the SRAMs)
-   * - cells of the ``clk`` tree
-     - 2,472, of which 1,864 ``sg13g2_buf_16``, 43.4 mW
-     - 1,008, of which 880 ``sg13g2_buf_16``, 12.2 mW
-   * - of which the ungated tree
-     - 1,785 cells, 38.6 mW, ahead of 4,919 registers and the 4 slice pins
-     - 504 cells, 12.0 mW, ahead of 1,270 registers and the 4 SRAMs
-   * - clock gates and the branches behind them
-     - 33 gates and 654 cells, 4.8 mW, ahead of 1,327 registers
-     - 8 gates and 496 cells, 0.2 mW, ahead of 1,032 registers
-   * - balancing buffers
-     - 117 ``sg13g2_buf_16``, 2.84 mW, of which the root chain 0.30 mW
-     - 2 ``sg13g2_buf_16``, 0.04 mW
-
-Candidates for a later power job
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-None of these has been made or timed. Each one must close setup, hold and the
-slice port budgets again.
-
-* The register trees are built of ``sg13g2_buf_16`` down to the leaves: 1,299
-  of the 1,785 cells of the top's ungated tree, which takes 38.6 of the top's
-  43.9 mW of clock power (R20). Smaller leaf buffers, or the tree builder's
-  buffer list limited to smaller cells, would lower it most. The worst clock
-  slew of the top is 104 ps against the limit of 150 ps (R20), which leaves
-  room.
-* The root chain exists because the top balances its ungated registers to the
-  slices' insertion delay. It costs 12 ``sg13g2_buf_16`` and 0.30 mW, and puts
-  1.34 ns of the top's 3.51 ns of mean insertion delay ahead of the register
-  tree at the slow corner (R18), which the chip's own clock tree must match.
-  Without it the top's ungated registers would be clocked that much before
-  the slices' registers and the gated branches. Paths from them into the
-  slices would need that much more hold delay, and paths back would lose that
-  much setup margin. Removing it needs the slices and the gated branches to be
-  clocked earlier by the same amount. The gated branches and the slice pins
-  carry balancing chains of their own of up to 21 cells (``delaybuf_83_clk``
-  to ``delaybuf_103_clk``, ``delaybuf_60_clk`` to ``delaybuf_80_clk``), so
-  part of that can come from the first tree. The chain also carries the clock
-  0.8 mm up the spine, so a plain trunk would still need buffers.
-* The 117 balancing buffers on ``clk`` are all ``sg13g2_buf_16``, most of
-  them driving a single cell. Delay cells (``sg13g2_dlygate4sd3_1``) in their
-  place could save most of their 2.84 mW, at the cost of slower edges inside
-  the chains.
-* Balancing the slice pins again on the routed design would bring
-  ``u_slice1`` in line with the other slices. By the figures above, the worst
-  skew across the boundary would fall from 0.62 ns to the 0.47 ns of
-  ``u_slice3`` at the slow corner. This lowers skew, not power.
-
 AHB-Lite slave
 --------------
 

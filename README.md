@@ -191,9 +191,9 @@ with its constraint, placement, supply and floorplan checks, and `signoff run
 --early` at both levels.
 
 `make -j3 signoff` rebuilds every level from the sources to GDS and signs each
-off (with `-j3` the top starts beside the slice's sign-off and late change; R20
-took 3 h 45 min from the clone to the end of the own checks at 10 threads on
-this machine's 15 cores): the slice and its repair stage on the routed layout
+off (with `-j3` the top starts beside the slice's sign-off and late change; Status
+gives the duration of R20, which ran it at 10 threads on this machine's 15
+cores): the slice and its repair stage on the routed layout
 (`flow/common/repair_routed.sh`, two rounds), its views, the top and its repair
 stage (four rounds, the last two of which only resize, give early port
 registers clock buffers of their own, and then pad slice inputs and outputs
